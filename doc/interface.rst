@@ -141,7 +141,7 @@ RATE_ACTIVE     the run is in rate-test mode
 ==============  =====================================================================
 
 Seeds. A write to ``SEED_LO(g)`` goes to a holding register of generator
-``g`` and changes nothing else. A write to ``SEED_HI(g)`` sets seed ``g`` to
+``g`` and changes nothing else. The core reset clears the holding registers. A write to ``SEED_HI(g)`` sets seed ``g`` to
 the written high word and the held low word. Reads return the seed as set,
 never the holding register. The reset value of seed ``g`` is given in the
 specification (PRNG bank). A seed takes effect at the next start.

@@ -143,27 +143,38 @@ The hardware ring has four pipeline stages of one cycle each, so a slot's
 next burst starts only after its previous one has been written back, and no
 bypass is needed:
 
-1. free-run vectors of the map for runs of 1, 2, 4, 8, 16 and 32 symbols,
-   and the window of valid positions for ``L`` from two power-of-two runs;
-2. the masks for ``p >= s`` applied to the window;
-3. the first-one search over 544 positions for both searches, which gives
-   ``p`` and a found flag;
-4. the mark mask from ``p`` to ``p + L - 1`` ORed into the map, and the count
-   decremented.
+1. the window of free positions for ``L``, built from the free-run vectors
+   of the map by a binary decomposition of ``L - 1``;
+2. a first-one search in each of the 17 groups of 32 symbols, and a masked
+   search of the group that holds ``s``;
+3. the pick of ``p``, first at or after ``s`` and otherwise from 0, and the
+   found flag;
+4. the mark pattern from ``p`` to ``p + L - 1`` ORed into the map, the count
+   decremented, and the hand-off and reload at the load point.
 
-The samplers and the start draw run ahead of the ring through short queues,
-so the ring never waits on a draw or on a table access from the configuration
-port.
+A finished map goes into a queue of two maps in front of the writer. When a
+slot cannot go on, because the queue is full or a draw is missing, it makes
+an empty pass, and so do the positions behind it until it comes round again.
+This has the effect of a ring that waits, without an enable on every ring
+flop, and the order of passes is exactly the one above.
+
+The samplers and the start draw run ahead of the ring through queues of four
+draws, so the ring waits on a draw only when it takes a burst in every cycle
+and the configuration port takes the length table's macro for a cycle. A wait
+changes no map.
 
 Throughput
 ----------
 
-A worst-case codeword has 16 bursts and takes 64 ring steps. With four slots
-the ring completes a codeword every 16 cycles, and the writer, which needs 17
-cycles a map, sets the rate at 17 cycles a codeword. With three slots the
-ring sets it at 64/3 = 21.3 cycles. Both are faster than the line, which
-needs a codeword every 27.2 cycles. The rate-test mode (see `Rate test`_)
-measures it, and the goal is at most 21.4 cycles per worst-case codeword.
+A worst-case codeword has 16 bursts and takes 64 ring steps, so the ring
+alone would complete a codeword every 16 cycles with four slots and every
+21.3 cycles with three. The writer needs 17 cycles a map. With worst-case
+traffic every slot finishes in the same four consecutive steps, and the
+whole ring waits while the writer drains them, so the measured rate with
+four slots is about 20 cycles a codeword rather than 17. Both sizes are
+faster than the line, which needs a codeword every 27.2 cycles. The
+rate-test mode (see `Rate test`_) measures the rate, and the goal is at most
+21.4 cycles per worst-case codeword.
 
 Writer and FIFO
 ---------------
@@ -212,7 +223,8 @@ of G0 to G3 after ``j + 1`` steps. Lane ``i`` takes ``r = W[12*i + 11 : 12*i]``
 of ``W = {G3, G2, G1, G0}`` and its value is ``1 + ((r * 1023) >> 12)``, which
 lies in 1 to 1023. A symbol that is not errored is zero in the image.
 
-Each codeword that is sent with a map adds one to histogram bin
+Each codeword that starts with a map, including one that a realignment
+later cuts, adds one to histogram bin
 ``min(n, 63)``, where ``n`` is its count of errored symbols, and one to the
 ``CODEWORDS`` counter.
 
@@ -226,7 +238,8 @@ the generators to their seeds, so that nothing drawn from old tables or seeds
 is ever sent after the next start. ``STATUS.RUNNING`` falls once the stop is
 complete. Software that changes tables or seeds clears ``ENABLE``, waits for
 ``RUNNING`` to fall, writes the new values and sets ``ENABLE`` again. A stream
-that is stopped before its injection begins stops at once.
+that is stopped in its start block stops at the next codeword boundary,
+like any other.
 
 ``ENABLE`` is read at codeword boundaries only, so clearing and setting it
 again before a boundary has no effect. The boundary at which a stop takes
