@@ -188,8 +188,9 @@ otherwise                                           OKAY after the core side ans
 ERROR takes the usual two cycles (``ahb_hreadyout`` low then high, with
 ``ahb_hresp`` high in both). Register transfers insert wait states
 (``ahb_hreadyout`` low) until the core side answers, typically 8 to 12
-``hclk`` cycles. During the fabric reset ``ahb_hreadyout`` is high and
-``ahb_hresp`` low.
+``hclk`` cycles. The fabric reset passes a two-flop synchronizer, so from the third ``hclk``
+edge after ``hresetn`` falls until the reset ends ``ahb_hreadyout`` is high
+and ``ahb_hresp`` low.
 
 Where requests meet
 ===================
@@ -235,8 +236,8 @@ which is 4 cycles (north row) or 3 cycles (south row) before the phase-0 word
 is on ``tx_in_data``. An AHB write that sets ``ENABLE`` and completes at least
 4 ``clk`` cycles before a phase-0 word arrives on ``tx_in_data`` therefore
 starts the stream with that block. The partition's register is written up
-to 16 ``clk`` cycles before the AHB transfer completes, so a write that
-completes 16 or more cycles after the phase-0 word starts the stream with the
+to 17 ``clk`` cycles before the AHB transfer completes, so a write that
+completes 17 or more cycles after the phase-0 word starts the stream with the
 next block, and one in between may start it with either. The first injected codeword reaches
 ``tx_out_data`` 136 + 4 cycles after the start block's phase-0 word was on
 ``tx_in_data``.

@@ -300,8 +300,8 @@ captures ``tx_in_data`` and ``tx_in_sync``. R2 XORs the north row's images
 (streams 1 and 3) into the word and R3 the south row's (streams 0 and 2). R4
 drives the south pins. ``tx_out_data`` is ``tx_in_data`` XOR the images four
 cycles later, and ``tx_out_sync`` is ``tx_in_sync`` four cycles later. The
-images pass through one capture register in the spine, which is cleared by
-the core reset.
+images pass through one capture register in the spine. The line phase unit
+masks them while the core domain is in reset or the phase is not locked.
 
 Image timing
 ------------
@@ -380,7 +380,8 @@ receive data keep flowing. While the core domain is in reset, the slave
 answers ERROR to every transfer, and a transfer that was waiting for the core
 side ends with ERROR. A write that the core side had taken may or may not
 have reached its register before the reset, which clears it anyway. After
-the reset the core side takes a request only once it has seen ``req`` low.
+the reset the core side takes a request only once it has seen ``req`` low,
+and until then the slave still sees the core domain as in reset.
 The minimum length lets the fabric side see the reset through its
 synchronizer (three ``hclk`` cycles, 7.5 ns) with margin, and lets the
 reset reach every partition flop through its four register stages.
