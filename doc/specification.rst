@@ -259,7 +259,7 @@ engine's rate as a difference of ``RUN_CYCLES`` over a difference of
 ``RATE_TEST`` is taken at the start and at every codeword boundary, like
 ``ENABLE``. When it is cleared during a run, the output stage discards the
 FIFO words of the map that it was reading, through its last beat, and counts
-one discard. The codeword at the switching boundary is sent error-free and
+one discard. If it was between two maps, nothing is discarded or counted. The codeword at the switching boundary is sent error-free and
 counted as an underflow, and normal rules apply from the next boundary. When
 it is set during normal operation, the switch happens at a boundary, where no
 map is partly sent.

@@ -76,13 +76,14 @@ def map_words(codeword_map):
     return words + [codeword_map.errored]
 
 
-def build_case(seeds, count_table, length_table):
+def build_case(seeds, count_table, length_table, codewords_in_flight):
     config_sections = []
     map_sections = []
     hist_sections = []
     summary = []
     for stream in range(model.STREAMS):
-        stream_model = model.StreamModel(seeds[stream], count_table, length_table)
+        stream_model = model.StreamModel(seeds[stream], count_table, length_table,
+                                         codewords_in_flight)
         maps = stream_model.first_maps(MAPS_PER_STREAM)
         sent = maps[:HIST_MAPS]
         bins = model.histogram(sent)
@@ -122,15 +123,19 @@ def report(name, summary):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the golden case files")
     parser.add_argument("--output", type=pathlib.Path, default=DEFAULT_OUTPUT)
+    parser.add_argument("--in-flight", type=int, choices=(3, 4), default=4,
+                        help="CODEWORDS_IN_FLIGHT of the build under test")
     args = parser.parse_args(argv)
     args.output.mkdir(parents=True, exist_ok=True)
 
     for name, (seeds, count_table, length_table) in cases().items():
-        files, summary = build_case(seeds, count_table, length_table)
+        files, summary = build_case(seeds, count_table, length_table, args.in_flight)
         report(name, summary)
 
-        # both ends of the codeword hit early
+        # both ends of the codeword hit early; the seeds were chosen for four in flight
         for item in summary:
+            if args.in_flight != 4:
+                break
             if not (item["first"] and item["last"]):
                 raise SystemExit(f"{name} stream {item['stream']}: symbol 0 or 543 is never"
                                  f" errored in the first {HIST_MAPS} maps")
