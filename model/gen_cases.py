@@ -37,14 +37,17 @@ MIXED_SEEDS = [
 
 # A 32-symbol burst errors symbol 543 only when it is placed at exactly 512,
 # which the reset seeds do not reach in the first 40 maps of streams 0 and
-# 3. These seeds do on all four streams.
+# 3. These seeds do on all four streams. Stream 2's start seed also places a
+# burst in the only free window of search group 9 (at symbol 300), with the
+# search coming from an earlier group, so that a single window bit decides
+# that group's found flag.
 DENSE_SEEDS = [
     [0xEBA6C423A82066D3, 0x51456EED636AF5F7, 0x602719F6783CF852, 0x3E7BB2F868572839,
      0xC2B2FBB9C55F48A3, 0x8F6A5288BBEBECA7, 0x3E24CFD6663A020B],
     [0x149347589ED088D7, 0xE57BFDDFE5FC0728, 0xD71B08C79565D224, 0xC3A209379EB7639E,
      0x72B6BB1BB5DA0961, 0x2C9625EE73DFFBB1, 0x57641DAC23C2150A],
     [0x049F1E73718143DA, 0x6E74B58C845C35F4, 0xE35032AA61E2EEAB, 0x07DA78AE38DC1603,
-     0xA60656A944E58465, 0x720D6DDD4902DF78, 0x35A9BD4FFC25898D],
+     0xA60656A944E58465, 0x720D6DDD4902DF78, 0x4155D7EF28DD37EB],
     [0xF14FCBE9551BA1D0, 0x73FDCD8A2E1694F0, 0x207472F4078BFC65, 0x98C8B9A9A9B69534,
      0x229F2701DF8A2EFD, 0x361024D1A82962EB, 0xBBFB8BB8865C56F6],
 ]
