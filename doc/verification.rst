@@ -1,0 +1,118 @@
+============
+Verification
+============
+
+The top-level testbench (``tb/pemba_ceg_tb.sv``) was written from the
+specification and the interface pages, without the RTL. It drives random
+transmit and receive words, ``tx_in_sync`` on every phase-0 word and AHB-Lite
+transfers, and checks every output in every cycle:
+
+* ``tx_out_data`` against ``tx_in_data`` four cycles earlier, XORed with the
+  predicted images of all four streams in line order;
+* ``tx_out_sync`` four cycles after ``tx_in_sync``, and ``rx_out_data``
+  exactly two cycles after ``rx_in_data``;
+* every AHB-Lite response, with ``ahb_hrdata`` zero on writes and errors.
+
+The predicted images come from the golden maps that the reference model
+writes into ``tests/cases/`` (``model/gen_cases.py``), and from the bench's own
+model of G0 to G3 for the symbol values. The bench also has its own model of
+the placement ring, which agrees with the reference model on all golden maps,
+so it can follow a run past the 48 maps of a case.
+
+Runs
+====
+
+Each run is one ``+test=NAME`` of the testbench. All ten take about 15 s
+together in Verilator.
+
+==============  ==================================================================
+run             what it checks
+==============  ==================================================================
+workload        Worst-case codewords (16 bursts of 32) in rate-test mode for over
+                10,000 cycles, then the same traffic in normal operation, which
+                gives the activity for power. Prints ``FIGURE codeword_cycles``.
+maps            The ``mixed`` case on four streams, every injected codeword bit
+                for bit, errored symbols 0 and 543 on each stream at their exact
+                line positions, the histogram against the reference, counters.
+dense           Drops and wraps bit for bit, bin 63 counted on every codeword,
+                BURSTS and DROPS against 16 bursts a codeword.
+zero_seed       Every seed zero, so every generator runs from its constant, and
+                a ``SEED_LO`` write alone changes nothing.
+registers       First and last word of every window, codes 5 to 7, unused words,
+                read-only writes, sizes, alignment, IDLE and BUSY, spine
+                registers, seed and table read-back, the histogram halves and a
+                bin clear during traffic.
+core_reset      ``rst_n`` alone at its minimum length in mid-traffic and in each
+                cycle of a register transfer, an access in the first cycle after
+                it, reset values.
+fabric_reset    ``hresetn`` alone at its minimum length in each cycle of a
+                register transfer, each followed by a write and a read back in
+                the first cycle after it, with the streams still injecting.
+both_resets     Both resets together at their minimum length from a running,
+                randomly configured state, then every register at its reset value
+                with the generator disabled, then a normal start.
+sync            A lost ``tx_in_sync`` and a moved one during injection: counters,
+                no image of the old phase on the line, the cut map discarded and
+                the next map intact.
+rate_switch     Leaving rate-test mode in a run (discard, underflow, later maps
+                whole and in order), a stop and restart that repeats the golden
+                sequence, and a table change between stop and start after which
+                no codeword of the old tables is sent.
+==============  ==================================================================
+
+Own checks
+==========
+
+==========================  ==========================================================
+script                      what it does
+==========================  ==========================================================
+``tests/test_model.py``     22 tests of the reference model, including placement
+                            against a brute-force search.
+``scripts/xcheck.sh``       Four-state simulation in Icarus Verilog, both resets at
+                            their minimum length with every flop at X, then no X on
+                            a control output or on the transmit data.
+``scripts/check_slots.sh``  The workload with three and with four codewords in
+                            flight (21.36 and 20.01 cycles a codeword).
+==========================  ==========================================================
+
+Mutants
+=======
+
+In the run of commit 457784b, signoff's mutant check caught 26 of 30 mutants
+drawn over all modules and 16 of 20 in control logic. The survivors and what
+we found about them:
+
+========  ===================================================  ==============================================
+mutant    change                                               reading
+========  ===================================================  ==============================================
+15        ``group_found[0]`` stuck at 0 in the ``later``       Bit 0 of the mask is always 0 there, since the
+          mask of ``ceg_place_pick``                           shift is at least one, so no input shows it.
+21        ``SE`` inverted on a counter clock gate of           The gate stays open, and the counters keep
+          ``ceg_regs``                                         their own enable, so only power changes.
+24        the reset term of a value generator's ``load``       ``prng_load`` is high whenever the stream is
+                                                               idle, which includes reset, so the term is
+                                                               redundant.
+28        histogram write data bit 11 stuck at 0               Needs a bin count of 2,048, which no run of
+                                                               under 40 s reaches.
+91        an inversion in the histogram's operation register   Not understood yet. The maps run, which reads
+                                                               every bin, passes with it.
+93        a bit of the FIFO reserve pointer's reset value      It shortens the FIFO by 32 words, which only
+                                                               moves the writer's waits.
+100       the zeroing of ``hist_rdata`` on a clear             The slave returns zero read data for every
+                                                               write, so it is hidden at the top level.
+106       the writer's count register loads every cycle        The histogram takes the count from the first
+                                                               beat, which is still right.
+========  ===================================================  ==============================================
+
+Known weaknesses
+================
+
+* The histogram's high half is only ever read as zero, because no run comes
+  near 2^32 codewords, so the latch is tested only in that form.
+* The bench starts each stream away from the ambiguous window around a
+  phase-0 word, so the start decision in the cycle of ``line_sync`` itself is
+  not exercised at the top level.
+* A realignment is moved only to phases at least five cycles from a
+  codeword boundary.
+* The three-slot ring is run only by ``scripts/check_slots.sh``, not by
+  signoff, because the bench may not override parameters.

@@ -1,0 +1,75 @@
+# ORFS settings of the ceg_stream partition
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export STREAM_FLOW_DIR = $(PROJECT_DIR)/flow/ceg_stream
+export COMMON_FLOW_DIR = $(PROJECT_DIR)/flow/common
+
+# design
+export DESIGN_NAME     = ceg_stream
+export DESIGN_NICKNAME = ceg_stream
+export PLATFORM        = asap7
+
+# The design description lists the partition's sources once for the flow and for sign-off.
+STREAM_RTL ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/ceg_stream.json))
+export VERILOG_FILES = $(STREAM_RTL)
+export SDC_FILE      = $(STREAM_FLOW_DIR)/ceg_stream.sdc
+
+# macros
+MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+STREAM_MACROS = fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(STREAM_MACROS),$(MACRO_LEF_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(STREAM_MACROS),$(MACRO_LIB_DIR)/$(macro).lib)
+# The fakeregfiles have no GDS.
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export CORNER               = WC
+# LVT first gives the flops and clock buffers. On an early netlist it met the period at placement
+# with 22% SLVT cells, where RVT first missed by 70 ps with 25%.
+export ASAP7_USE_VT         = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_HDL_FRONTEND   = slang
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this period.
+export ADDER_MAP_FILE       =
+# Flat synthesis. On an early netlist, keeping the hierarchy cost 16% more cells, 8% more area and
+# 9 points more SLVT for 13 ps more slack at placement.
+export SYNTH_HIERARCHICAL   = 0
+
+# floorplan
+# Core from the synthesized netlist: 4,575 um2 of cells and 7,507 flops, whose scan swap adds
+# 547 um2 (0.073 um2 a flop). With 15% growth to routing that makes 5,890 um2, and with the macros
+# (691 um2) and taps (about 50 um2) at 50% utilization a core of 13,262 um2. It is 139.536 by
+# 95.040 um (2584 sites by 352 rows, 1.47 to 1), its height a whole number of 2.16 um steps.
+# The margin keeps the edge rails and their vias inside the die. North and south it is 2.16 um,
+# a whole number of rows and of M4 tracks, so that the macros flush with the core edges keep their
+# pins on M4 tracks.
+export DIE_AREA  = 0 0 140.616 99.360
+export CORE_AREA = 0.540 2.160 140.076 97.200
+export FOOTPRINT_TCL      = $(STREAM_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+# The floorplan stage drops the IO_PLACER settings, so the own pin placement reads this copy.
+export STREAM_PIN_LAYERS = $(IO_PLACER_H) $(IO_PLACER_V)
+
+# macro placement and keep-outs
+export MACRO_PLACEMENT_TCL = $(STREAM_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export POST_TAPCELL_TCL    = $(STREAM_FLOW_DIR)/rx_band.tcl
+
+# power grid
+export PDN_TCL = $(STREAM_FLOW_DIR)/pdn.tcl
+# M5 supply straps (width, spacing, pitch and offset in um), read by the grid and the pin placement
+export STREAM_M5_STRAPS = 0.120 0.072 5.376 0.300
+
+# placement
+export PLACE_DENSITY         = 0.58
+export POST_GLOBAL_PLACE_TCL = $(STREAM_FLOW_DIR)/global_place_post.tcl
+export SPARE_TIE_CELL        = TIELOx1_ASAP7_75t_R L
+
+# routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6

@@ -1,0 +1,53 @@
+# ceg_stream partition sign-off
+include = "signoff/ceg_stream.limits.toml"
+design = "designs/ceg_stream.json"
+
+[files]
+synth = "build/ceg_stream/results/asap7/ceg_stream/base/1_2_yosys.v"
+odb = "build/ceg_stream/results/asap7/ceg_stream/base/6_final.odb"
+gds = "build/ceg_stream/results/asap7/ceg_stream/base/6_final.gds"
+
+# The kit ships no usable model for these macros.
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Port budgets of the partition: the receive feedthrough's two budgets and the channel between
+# stacked copies add up to a period, and the spine ports are registered on both sides with 60% of
+# the period outside.
+[[timing.port]]
+name = "rx_in_data*"
+input_ns = [0.0, 0.540]
+
+[[timing.port]]
+name = "rx_out_data*"
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["flow/ceg_stream/ceg_stream.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ceg_stream/ceg_stream.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops and stitched into four chains in layout"
