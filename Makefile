@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 include flow/ceg_stream.mk
 -include flow/pemba_ceg.mk
 
-.PHONY: ci model-test cases bench bench-stream mutants early xcheck
+.PHONY: ci model-test cases bench bench-stream mutants xcheck slots
 
 # reference model
 model-test:
@@ -27,6 +27,9 @@ mutants:
 
 xcheck:
 	scripts/xcheck.sh
+
+slots:
+	scripts/check_slots.sh
 
 # what CI runs on every landing
 ci:

@@ -6,13 +6,17 @@ mkdir -p build/ci
 steps=(
     model-test
     bench
+    mutants
     bench-stream
     xcheck
+    slots
     ceg_stream-synth
     ceg_stream-floorplan
     ceg_stream-place
     ceg_stream-check
     ceg_stream-early
+    pemba_ceg-views
+    pemba_ceg-synth
     pemba_ceg-early
 )
 

@@ -1,0 +1,13 @@
+====
+Runs
+====
+
+One row for each flow run that decided something. Slack figures are at SS
+(0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty; before the clock
+tree they use ideal clocks.
+
+=====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================
+run    level       stage reached    WNS ps   TNS ps  hold ps   overflow    DRC    area (cells, utilization)
+=====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================
+r1     ceg_stream  global place     +41.1    0       +12.0     not routed  none   32,104 cells, 44.0%
+=====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================
