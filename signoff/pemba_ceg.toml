@@ -1,0 +1,108 @@
+# pemba_ceg, the codeword error generator top level
+include = "signoff/pemba_ceg.limits.toml"
+design = "designs/pemba_ceg.json"
+patience = 2
+
+[vars]
+views = "build/pemba_ceg/views"
+stream = "build/ceg_stream/results/asap7/ceg_stream/base"
+
+[files]
+synth = "build/pemba_ceg/1_synth.v"
+odb = "build/pemba_ceg/6_final.odb"
+gds = "build/pemba_ceg/6_final.gds"
+
+# One SDC serves both modes, which it tells apart by SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc = ["flow/pemba_ceg/pemba_ceg.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pemba_ceg/pemba_ceg.sdc"]
+
+# Port budgets beyond the specification's functional ones: the scan ports in both modes, and the
+# functional ports in shift mode, where they keep their functional budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "tx_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "tx_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = "rx_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.471]
+
+[[timing.port]]
+name = "rx_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.375]
+output_ns = [0.0, 1.375]
+
+# The partition, hardened once and placed four times, with a timing view for each corner.
+[[macro]]
+name = "ceg_stream"
+lef = "$views/ceg_stream.lef"
+gds = "$stream/6_final.gds"
+lib = { slow = "$views/ceg_stream_ss.lib", typical = "$views/ceg_stream_tt.lib", fast = "$views/ceg_stream_ff.lib" }
+
+# The partition's memories, by the models that the testbench simulates.
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The spine's scan flops are swapped in at the floorplan and its chains 16 to 19 stitched after global placement. The RTL ties their outputs low."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "Both resets are asynchronous at their pins, and each enters a two-flop synchronizer in its own domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req$*", "u_cfg_master.ack$*", "u_cfg_master.busy$*", "u_cfg_master.blocked$*"]
+reason = "The configuration bridge's handshake levels, each through a two-flop synchronizer on the other side."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.held_*"]
+reason = "The held address, write flag and write data stand still from before req rises until ack is seen, and the core side takes them on the synchronized req."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_master.answer_*"]
+reason = "The held read data and error flag stand still from before ack rises until req falls, and the fabric side takes them on the synchronized ack."
