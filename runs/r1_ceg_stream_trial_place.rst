@@ -12,9 +12,11 @@ this area instead (design review case R7)::
          = 13,262 um2, 139.5 x 95.0 um
 
 Three codewords in flight would not save area, because the ring has four
-stages whatever the number of slots (the ring alone synthesized to 17,908
-cells with three and 17,786 with four in a trial of its own). We keep four,
-which gives 20.0 cycles a worst-case codeword against 21.3.
+stages whatever the number of slots: the same synthesis with
+``CODEWORDS_IN_FLIGHT`` = 3 gave 32,223 cells and 5,236 um2, against 32,177
+and 5,229 with four. Both are about 29% over the plan's 25,000 cells, and
+four is the nearer. We keep four, which gives 20.0 cycles a worst-case
+codeword against 21.4 with three (``scripts/check_slots.sh``).
 
 The placed database met timing at SS with ideal clocks. All of the 40 worst
 paths are one stall path from the writer's ``map_ready`` through the ring's
