@@ -18,7 +18,8 @@ analyzer's 800-bit receive bus passes through the partitions with one
 register stage in each.
 
 Ports, registers and their access rules are in the interface specification
-(*pemba-ceg interface*). This page describes what the design does and how it
+(*pemba-ceg interface*), and the outlines, pins, budgets, clocks and power
+grid in *Floorplan and clocking*. This page describes what the design does and how it
 is built. The Python reference model in ``model/`` follows it bit for bit.
 
 Line order
