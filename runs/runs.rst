@@ -9,6 +9,6 @@ tree they use ideal clocks.
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================
 run    level       stage reached    WNS ps   TNS ps  hold ps   overflow    DRC    area (cells, utilization)
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================
-r1     ceg_stream  global place     +41.1    0       +12.0     not routed  none   32,104 cells, 44.0%
-r2     pemba_ceg   global place     +149.8   0       +24.2     0 (trial)   none   spine 15,449 cells, 17.0%
+r1     ceg_stream  global place     +41.1    0       +12.0     not routed  n.a.   32,104 cells, 44.0%
+r2     pemba_ceg   global place     +149.8   0       +24.2     0 (trial)   n.a.   spine 15,449 cells, 17.0%
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================

@@ -69,6 +69,23 @@ export PLACE_DENSITY         = 0.58
 export POST_GLOBAL_PLACE_TCL = $(STREAM_FLOW_DIR)/global_place_post.tcl
 export SPARE_TIE_CELL        = TIELOx1_ASAP7_75t_R L
 
+# corners
+# Repair from the tree on sees SS and FF at once. The macros have a typical view only, which serves
+# both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree
+# Repair runs in the post-tree script, once the SDC has been read again against the built tree.
+# Hold inside the partition reads 4 to 6 ps worse at the top than alone, hence the margin.
+export STREAM_SDC             = $(STREAM_FLOW_DIR)/ceg_stream.sdc
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(STREAM_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(STREAM_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 6
+
 # routing
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
