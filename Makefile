@@ -15,9 +15,9 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# testbench and mutants, both levels
+# testbench, coverage and mutants
 bench:
-	signoff run signoff/pemba_ceg.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pemba_ceg.bench
+	signoff run signoff/pemba_ceg.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/pemba_ceg.bench
 
 bench-stream:
 	signoff run signoff/ceg_stream.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ceg_stream.bench
