@@ -34,3 +34,27 @@ slots:
 # what CI runs on every landing
 ci:
 	scripts/ci.sh
+
+# own checks of the routed levels
+CHECKS_STREAM_ODB ?= $(STREAM_RESULTS)/6_final.odb
+CHECKS_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
+CHECKS_STREAM_SIGNOFF ?= build/signoff/ceg_stream
+CHECKS_TOP_SIGNOFF ?= build/signoff/pemba_ceg
+
+.PHONY: scan-shift-stream scan-shift-top flat-timing flat-timing-early targets
+
+scan-shift-stream:
+	SCAN_SHIFT_DIR=build/checks/scan_shift_partition scripts/scan_shift.sh $(CHECKS_STREAM_ODB)
+
+scan-shift-top:
+	SCAN_SHIFT_DIR=build/checks/scan_shift_top scripts/scan_shift.sh $(CHECKS_TOP_ODB) $(CHECKS_STREAM_ODB)
+
+flat-timing:
+	FLAT_DIR=build/checks/flat_timing scripts/flat_timing.sh $(CHECKS_TOP_SIGNOFF)/layout/final.v \
+		$(CHECKS_STREAM_SIGNOFF)/layout/final.v $(CHECKS_TOP_SIGNOFF)/parasitics $(CHECKS_STREAM_SIGNOFF)/parasitics
+
+flat-timing-early:
+	FLAT_DIR=build/checks/flat_timing_early scripts/flat_timing.sh --no-parasitics $(CHECKS_TOP_ODB) $(CHECKS_STREAM_ODB)
+
+targets:
+	scripts/check_targets.py --top $(CHECKS_TOP_ODB) --partition $(CHECKS_STREAM_ODB)
