@@ -63,28 +63,24 @@ rate_switch     Leaving rate-test mode in a run (discard, underflow, later maps
 Own checks
 ==========
 
-==========================  ==========================================================
-script                      what it does
-==========================  ==========================================================
-``tests/test_model.py``     22 tests of the reference model, including placement
-                            against a brute-force search.
-``scripts/xcheck.sh``       Four-state simulation in Icarus Verilog, both resets at
-                            their minimum length with every flop at X, then no X on
-                            a control output or on the transmit data.
-``scripts/check_slots.sh``  The workload with three and with four codewords in
-                            flight (21.36 and 20.01 cycles a codeword).
-``scripts/scan_shift.sh``   Shifts a pseudo-random pattern through every chain of a
-                            level's netlist in Icarus, with cells from the kit's
-                            Liberty, and checks each chain's length and polarity as
-                            traced in the database.
-``scripts/flat_timing.sh``  Flat timing of both levels in OpenSTA with each level's
-                            SPEF (the partition's under each instance path), at SS,
-                            TT and FF in func and shift.
-``scripts/check_targets.py``  Partition utilization (50% within two points), channel
-                            widths (10 um at most), SLVT share (25% at most), the
-                            register stages of the receive and transmit paths, and
-                            the clock-tree slew limit where an SDC sets one.
-==========================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - script
+     - what it does
+   * - ``tests/test_model.py``
+     - 22 tests of the reference model, including placement against a brute-force search.
+   * - ``scripts/xcheck.sh``
+     - Four-state simulation in Icarus Verilog, both resets at their minimum length with every flop at X, then no X on a control output or on the transmit data.
+   * - ``scripts/check_slots.sh``
+     - The workload with three and with four codewords in flight (21.36 and 20.01 cycles a codeword).
+   * - ``scripts/scan_shift.sh``
+     - Shifts a pseudo-random pattern through every chain of a level's netlist in Icarus, with cells from the kit's Liberty, and checks each chain's length and polarity as traced in the database.
+   * - ``scripts/flat_timing.sh``
+     - Flat timing of both levels in OpenSTA with each level's SPEF (the partition's under each instance path), at SS, TT and FF in func and shift.
+   * - ``scripts/check_targets.py``
+     - Partition utilization (50% within two points), channel widths (10 um at most), SLVT share (25% at most), the register stages of the receive and transmit paths, and the clock-tree slew limit where an SDC sets one.
 
 Mutants
 =======
