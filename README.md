@@ -10,27 +10,32 @@ the maps into a 200-bit error image. The top level, `pemba_ceg`, places four
 partitions around a spine that XORs the images into the line and holds the
 AHB-Lite register slave. The design is in ASAP7.
 
-![ceg_stream placed (run r1)](runs/images/ceg_stream_place_r1.png)
+![ceg_stream routed (run r3)](runs/images/ceg_stream_route_r3.png)
 
 ## Status
 
 The RTL of both levels, the reference model and the testbench are complete,
-and the partition is placed on its designed floorplan. Nothing is signed off
-yet: the clock trees, routing, GDS and the full `signoff run` of both levels
-are still open. Figures below are from commit 73fd8ca unless the run names
-another.
+and CI passes them with mutants and coverage. The partition has been routed
+once (run r3) and read by a full `signoff run`, which passed 19 checks and
+failed slack, electrical, clocks, grid and ir. The top is placed (run r2) and
+its routing on the routed partition's views is under way. Nothing is signed
+off, and the RTL is not frozen: the partition's setup miss calls for an RTL
+change in the placement ring. Figures below are from commit 457784b for the
+testbench and from the runs named.
 
 | target | required | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition placed, ideal clocks: WNS +41.1 ps | run r1 | open, not routed |
-| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition placed at SS: +12.0 ps | run r1 | open |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition routed: WNS -26.0 ps, 13 endpoints | run r3 | open |
+| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition routed: SS +18.9 ps, FF +1.2 ps | run r3 | met in the partition |
 | cycles per worst-case codeword | <= 21.4 | 20.01 | testbench workload | met |
-| partition utilization | 50% at routing | 44.0% placed | run r1 | open |
-| SLVT share of cells | <= 25% | partition 13.3% | run r1 | open |
-| channels between partitions | <= 10 um | | | open |
-| static IR drop | 1.5% in the partition, 1.5% in the top | not run | | open |
+| partition utilization | 50% at routing | 46.8% | run r3 | open (sized for 15% growth, 7% came) |
+| SLVT share of cells | <= 25% | partition 13.2%, top 0% | run r3, `scripts/check_targets.py` | met at global route |
+| channels between partitions | <= 10 um | 4.32 um | run r2 | met |
+| receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | `scripts/check_targets.py` at global route | met |
+| static IR drop | 1.5% in the partition, 1.5% in the top | not counted (spare gates off the supply nets) | run r3 | open |
 | testbench mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | commit 457784b | met |
-| RTL line and branch coverage | 90% | passed | commit 8ad52e5 | met |
+| RTL line and branch coverage | 90% | passed | run r3 | met |
+| gate-level simulation, equivalence, LVS, routing | pass | passed on the partition | run r3 | met in the partition |
 
 ## Layout of the repository
 
@@ -66,3 +71,8 @@ each step below and ends with a line `ci: N passed, M failed`:
 * the partition's flow through global placement, `scripts/check_floorplan.py`
   and `signoff run --early` on the placed partition, and `signoff run --early`
   on the top.
+
+Outside CI, on routed databases: `make scan-shift-stream`, `make
+scan-shift-top`, `make flat-timing` and `make targets` run the project's own
+checks (scan shift through every chain, flat timing of both levels with
+extracted parasitics, and the targets that `signoff` does not measure).
