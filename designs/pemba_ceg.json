@@ -3,6 +3,7 @@
   "files": [
     "rtl/ceg_alias_sampler.sv",
     "rtl/ceg_clock_gate.sv",
+    "rtl/ceg_draw_queue.sv",
     "rtl/ceg_fifo_ctrl.sv",
     "rtl/ceg_fifo_ram.sv",
     "rtl/ceg_hist_ctrl.sv",

@@ -123,49 +123,19 @@ module ceg_alias_sampler #(
     assign outcome = (entry_draw[21:0] < entry[27:6]) ? entry_draw[27:22] : entry[5:0];
     assign outcome_value = (outcome > 6'(MAX_OUTCOME)) ? VALUE_WIDTH'(MAX_OUTCOME + OFFSET) : VALUE_WIDTH'(outcome) + VALUE_WIDTH'(OFFSET);
 
-    // queue, head in entry 0
-    logic                   push;
-    logic [DEPTH-1:0]       queue_valid;
-    logic [DEPTH-1:0]       above_valid;
-    logic [VALUE_WIDTH-1:0] queue_value [DEPTH];
-    logic [VALUE_WIDTH-1:0] above_value [DEPTH];
-    logic [DEPTH-1:0]       shifted_valid;
-    logic [DEPTH-1:0]       write_here;
-
-    assign push = entry_valid & ~flush;
-
-    for (genvar k = 0; k < DEPTH; k++) begin : g_queue
-        if (k == DEPTH - 1) begin : g_tail
-            assign above_valid[k] = 1'b0;
-            assign above_value[k] = '0;
-        end else begin : g_inner
-            assign above_valid[k] = queue_valid[k + 1];
-            assign above_value[k] = queue_value[k + 1];
-        end
-
-        assign shifted_valid[k] = take ? above_valid[k] : queue_valid[k];
-        if (k == 0) begin : g_head
-            assign write_here[k] = push & ~shifted_valid[k];
-        end else begin : g_body
-            assign write_here[k] = push & ~shifted_valid[k] & shifted_valid[k - 1];
-        end
-
-        always_ff @(posedge clk) begin
-            if (!rst_n || flush)
-                queue_valid[k] <= 1'b0;
-            else
-                queue_valid[k] <= shifted_valid[k] | write_here[k];
-        end
-
-        always_ff @(posedge clk) begin
-            if (write_here[k])
-                queue_value[k] <= outcome_value;
-            else if (take)
-                queue_value[k] <= above_value[k];
-        end
-    end
-
-    assign head_valid = queue_valid[0];
-    assign head_value = queue_value[0];
+    // queue
+    ceg_draw_queue #(
+        .DEPTH (DEPTH),
+        .WIDTH (VALUE_WIDTH)
+    ) u_queue (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .flush      (flush),
+        .push       (entry_valid & ~flush),
+        .push_value (outcome_value),
+        .take       (take),
+        .head_valid (head_valid),
+        .head_value (head_value)
+    );
 
 endmodule

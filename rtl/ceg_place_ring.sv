@@ -1,8 +1,9 @@
 // Placement ring of one stream. Up to four codeword slots circulate through
 // the window, search, pick and mark stages, one stage a cycle, each slot
 // carrying its map, and a slot makes one pass of the ring per burst. At the
-// load point a slot marks its burst, offers a finished map to the writer,
-// reloads and takes its next burst draw. The ring never stops: a slot that
+// load point a slot marks its burst, hands off a finished map, reloads and
+// takes its next burst draw. The finished map enters the writer's queue a
+// cycle later from the load register. The ring never stops: a slot that
 // cannot proceed passes empty, and so do the positions behind it until it is
 // back, which gives the same order of passes as a ring that waits.
 module ceg_place_ring #(
@@ -83,6 +84,7 @@ module ceg_place_ring #(
     logic         spare_valid;
     logic [543:0] spare_map;
     logic [9:0]   spare_errors;
+    logic         queue_full;
 
     assign clear = !rst_n || flush;
 
@@ -148,7 +150,7 @@ module ceg_place_ring #(
     assign need_count = !pick_slot.loaded || pick_slot.last;
     assign need_burst = !need_count || count_value != 5'd0;
 
-    assign blocked = (finished && spare_valid && !map_ready)
+    assign blocked = (finished && queue_full && !map_ready)
                   || (need_count && !count_valid)
                   || (need_burst && !burst_valid);
 
@@ -206,15 +208,31 @@ module ceg_place_ring #(
     // Finished maps wait in a two-entry queue, head first. Worst-case
     // codewords finish in consecutive passes, and the queue together with the
     // copy in the writer keeps the ring from waiting on the writer.
+    //
+    // A handed-off map enters the queue a cycle later from the load register,
+    // which holds it anyway. This keeps the late hand-off decision off the
+    // load enables of both maps. A map in the load register counts as queued
+    // when a slot asks for room.
+    logic         handed_off;
     logic         take;
     logic         head_new;
     logic         head_spare;
     logic         spare_new;
 
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            handed_off <= 1'b0;
+        end else begin
+            handed_off <= hand_off;
+        end
+    end
+
+    assign queue_full = spare_valid || (offer_valid && handed_off);
+
     assign take = offer_valid && map_ready && run;
-    assign head_new = hand_off && (!offer_valid || (take && !spare_valid));
+    assign head_new = handed_off && (!offer_valid || (take && !spare_valid));
     assign head_spare = take && spare_valid;
-    assign spare_new = hand_off && !head_new;
+    assign spare_new = handed_off && !head_new;
 
     always_ff @(posedge clk) begin
         if (clear) begin
@@ -228,8 +246,8 @@ module ceg_place_ring #(
 
     always_ff @(posedge clk) begin
         if (head_new) begin
-            offer_map <= marked_map;
-            offer_errors <= next_errors;
+            offer_map <= load_map;
+            offer_errors <= load_slot.errors;
         end else if (head_spare) begin
             offer_map <= spare_map;
             offer_errors <= spare_errors;
@@ -238,8 +256,8 @@ module ceg_place_ring #(
 
     always_ff @(posedge clk) begin
         if (spare_new) begin
-            spare_map <= marked_map;
-            spare_errors <= next_errors;
+            spare_map <= load_map;
+            spare_errors <= load_slot.errors;
         end
     end
 

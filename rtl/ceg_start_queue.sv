@@ -42,48 +42,21 @@ module ceg_start_queue #(
             entry_start <= lookup_start;
     end
 
-    // queue, head in entry 0
-    logic             push;
-    logic [DEPTH-1:0] queue_valid;
-    logic [DEPTH-1:0] above_valid;
-    logic [9:0]       queue_start [DEPTH];
-    logic [9:0]       above_start [DEPTH];
-    logic [DEPTH-1:0] shifted_valid;
-    logic [DEPTH-1:0] write_here;
-
-    assign push = entry_valid & ~flush;
-
-    for (genvar k = 0; k < DEPTH; k++) begin : g_queue
-        if (k == DEPTH - 1) begin : g_tail
-            assign above_valid[k] = 1'b0;
-            assign above_start[k] = '0;
-        end else begin : g_inner
-            assign above_valid[k] = queue_valid[k + 1];
-            assign above_start[k] = queue_start[k + 1];
-        end
-
-        assign shifted_valid[k] = take ? above_valid[k] : queue_valid[k];
-        if (k == 0) begin : g_head
-            assign write_here[k] = push & ~shifted_valid[k];
-        end else begin : g_body
-            assign write_here[k] = push & ~shifted_valid[k] & shifted_valid[k - 1];
-        end
-
-        always_ff @(posedge clk) begin
-            if (!rst_n || flush)
-                queue_valid[k] <= 1'b0;
-            else
-                queue_valid[k] <= shifted_valid[k] | write_here[k];
-        end
-
-        always_ff @(posedge clk) begin
-            if (write_here[k])
-                queue_start[k] <= entry_start;
-            else if (take)
-                queue_start[k] <= above_start[k];
-        end
-    end
-
-    assign head_start = queue_start[0];
+    // queue; its valid flags equal the length sampler's
+    // verilator lint_off PINCONNECTEMPTY
+    ceg_draw_queue #(
+        .DEPTH (DEPTH),
+        .WIDTH (10)
+    ) u_queue (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .flush      (flush),
+        .push       (entry_valid & ~flush),
+        .push_value (entry_start),
+        .take       (take),
+        .head_valid (),
+        .head_value (head_start)
+    );
+    // verilator lint_on PINCONNECTEMPTY
 
 endmodule
