@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Hold a placed ceg_stream database and its flow settings to the floorplan and scan targets.
+"""Hold a placed or routed ceg_stream database and its flow settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py PLACED.odb flow/ceg_stream/config.mk
+Usage: check_floorplan.py DATABASE.odb flow/ceg_stream/config.mk [--routed]
 """
 
 import os
@@ -29,6 +29,8 @@ OUTPUT_MARGIN = 2.0
 OUTPUT_DENSITY_MAX = 0.45
 BAND_HEIGHT = 3.0
 SHORT_ROW = 14.0
+PIN_ACCESS_MAX = 0.02
+CLOCK_LOW_MAX = 0.20
 
 
 class Checks:
@@ -60,6 +62,11 @@ def setting(settings, name):
     if name not in settings:
         raise SystemExit(f"check_floorplan: {name} is not set in the flow settings")
     return settings[name]
+
+
+def is_fill(inst):
+    master = inst.getMaster()
+    return master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP"))
 
 
 def um(value, block):
@@ -211,9 +218,9 @@ def check_utilization(checks, block):
     core_area = um(core.dx(), block) * um(core.dy(), block)
     area = 0.0
     for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
+        if is_fill(inst):
             continue
+        master = inst.getMaster()
         area += um(master.getWidth(), block) * um(master.getHeight(), block)
     utilization = area / core_area
     checks.expect(UTILIZATION[0] <= utilization <= UTILIZATION[1],
@@ -305,7 +312,7 @@ def check_macros(checks, block, settings):
     used = 0
     for cell in block.getInsts():
         box = cell.getBBox()
-        if cell.getMaster().getType() != "BLOCK" and cell.isPlaced():
+        if cell.getMaster().getType() != "BLOCK" and cell.isPlaced() and not is_fill(cell):
             for a, b, c, d in zone:
                 width = min(box.xMax(), c) - max(box.xMin(), a)
                 height = min(box.yMax(), d) - max(box.yMin(), b)
@@ -447,6 +454,71 @@ def check_layers(checks, block):
     checks.expect(supply_layers == {TOP_LAYER}, f"supply pins on {TOP_LAYER}", f"{sorted(supply_layers)}")
 
 
+def wire_lengths(wire):
+    """Length of a net's wiring on each routing layer, in DBU, from its path points."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    lengths = {}
+    previous = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return lengths
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            previous = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+            layer = decoder.getLayer().getName()
+            if previous is not None and previous[2] == layer:
+                lengths[layer] = lengths.get(layer, 0) + abs(x - previous[0]) + abs(y - previous[1])
+            previous = (x, y, layer)
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA) and previous is not None:
+            previous = (previous[0], previous[1], decoder.getLayer().getName())
+
+
+def check_routing(checks, block, settings):
+    tech = block.getTech()
+    level = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers() if layer.getRoutingLevel() > 0}
+    low = level[setting(settings, "MIN_ROUTING_LAYER")]
+    high = level[setting(settings, "MAX_ROUTING_LAYER")]
+    clock_low = level[setting(settings, "MIN_CLK_ROUTING_LAYER")]
+    signal = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
+    connected = [net for net in signal if len(net.getITerms()) + len(net.getBTerms()) >= 2]
+    unrouted = [net.getName() for net in connected if net.getWire() is None]
+    checks.expect(connected and not unrouted, f"all {len(connected)} connected signal nets routed",
+                  f"{len(unrouted)} without wires, {unrouted[:3]}")
+
+    # Signal wires keep to the routing layers, with M1 for pin access only. The global router takes
+    # the clock layers for the tree's trunk only, and routes the leaf nets to the registers on the
+    # signal layers.
+    totals = {}
+    clock_total, clock_low_total = 0, 0
+    for net in connected:
+        wire = net.getWire()
+        if wire is None:
+            continue
+        lengths = wire_lengths(wire)
+        for name, length in lengths.items():
+            totals[name] = totals.get(name, 0) + length
+        loads = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()]
+        trunk = loads and all(is_buffer(cell) or cell.getMaster().getName().startswith("ICG") for cell in loads)
+        if net.getSigType() == "CLOCK" and trunk:
+            clock_total += sum(lengths.values())
+            clock_low_total += sum(length for name, length in lengths.items() if level[name] < clock_low)
+    total = sum(totals.values())
+    outside = {name: length for name, length in totals.items() if level[name] > high or (level[name] < low and name != "M1")}
+    checks.expect(total > 0 and not outside, f"signal wiring within {setting(settings, 'MIN_ROUTING_LAYER')} to "
+                  f"{setting(settings, 'MAX_ROUTING_LAYER')}", f"{outside}" if outside else "no signal wiring")
+    pin_access = totals.get("M1", 0) / total if total else 1
+    checks.expect(pin_access <= PIN_ACCESS_MAX, f"M1 holds {pin_access:.1%} of the signal wiring, pin access only",
+                  f"above {PIN_ACCESS_MAX:.0%}")
+    share = clock_low_total / clock_total if clock_total else 1
+    checks.expect(clock_total > 0 and share <= CLOCK_LOW_MAX,
+                  f"clock trunk wiring {1 - share:.0%} on {setting(settings, 'MIN_CLK_ROUTING_LAYER')} and above",
+                  f"{share:.0%} below it, {CLOCK_LOW_MAX:.0%} allowed for the stubs to the buffer pins")
+
+
 def check_scan(checks, block, settings):
     patterns = settings.get("SCAN_SYNCHRONIZERS", "").split()
     flops = [inst for inst in block.getInsts() if is_flop(inst)]
@@ -498,9 +570,11 @@ def check_scan(checks, block, settings):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = [argument for argument in sys.argv[1:] if argument != "--routed"]
+    routed = "--routed" in sys.argv[1:]
+    if len(arguments) != 2:
         raise SystemExit(__doc__)
-    placed, config = sys.argv[1:]
+    placed, config = arguments
     for path in (placed, config):
         if not os.path.isfile(path):
             raise SystemExit(f"check_floorplan: cannot read {path}")
@@ -518,6 +592,10 @@ def main():
     check_pins(checks, block, macros)
     check_receive_band(checks, block)
     check_layers(checks, block)
+    if routed:
+        check_routing(checks, block, settings)
+    else:
+        print("note: routing not checked, as the database is taken as placed only (--routed checks it)")
     check_scan(checks, block, settings)
     print(f"{checks.passed} passed, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)

@@ -15,22 +15,23 @@ steps=(
     ceg_stream-place
     ceg_stream-check
     ceg_stream-early
-    pemba_ceg-views
-    pemba_ceg-synth
-    pemba_ceg-early
+    pemba_ceg-trial-views
+    "pemba_ceg-place STREAM_VIEWS=build/pemba_ceg/views"
+    "pemba_ceg-early STREAM_VIEWS=build/pemba_ceg/views"
 )
 
 passed=0
 failed=0
 for step in "${steps[@]}"; do
     start=$(date +%s)
-    if make --no-print-directory "$step" >"build/ci/$step.log" 2>&1; then
+    log="build/ci/${step%% *}.log"
+    if make --no-print-directory $step >"$log" 2>&1; then
         result=PASS
         passed=$((passed + 1))
     else
         result=FAIL
         failed=$((failed + 1))
-        tail -n 30 "build/ci/$step.log"
+        tail -n 30 "$log"
     fi
     echo "$result $step ($(( $(date +%s) - start )) s)"
 done

@@ -4,7 +4,7 @@ design = "designs/pemba_ceg.json"
 patience = 2
 
 [vars]
-views = "build/pemba_ceg/views"
+views = "build/ceg_stream/views"
 stream = "build/ceg_stream/results/asap7/ceg_stream/base"
 
 [files]

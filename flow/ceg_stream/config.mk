@@ -78,15 +78,25 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # clock tree
 # Repair runs in the post-tree script, once the SDC has been read again against the built tree.
-# Hold inside the partition reads 4 to 6 ps worse at the top than alone, hence the margin.
 export STREAM_SDC             = $(STREAM_FLOW_DIR)/ceg_stream.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(STREAM_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(STREAM_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 6
+
+# repair margins, after the tree and at global route (ps, and % of the slew limit)
+# Against the global-route estimate, extraction cost the worst setup path 34 ps (the ring's spare
+# map enable, fanout 67), the worst hold path 5 ps, and long nets a third more slew (308 ps
+# became 418 ps on a receive flop's output). Hold inside the partition also reads 4 to 6 ps worse
+# at the top than alone.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN  = 10
+export SLEW_MARGIN        = 35
 
 # routing
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+
+# final
+export PRE_FINAL_REPORT_TCL = $(STREAM_FLOW_DIR)/final_pre.tcl

@@ -6,17 +6,35 @@ set views $::env(VIEWS_DIR)
 # threshold voltages of synthesis (ASAP7_USE_VT)
 set flavours {R L}
 
-# Timing is at the slow corner, with the partition's view of the same corner.
-proc read_libraries {} {
+# Timing is at one corner (SS unless named), with the partition's view of the same corner.
+proc read_libraries {{code SS}} {
     global platform views flavours
     source $platform/liberty_suppressions.tcl
     foreach flavour $flavours {
         foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_$date.lib.gz
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${code}_nldm_$date.lib.gz
         }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${code}_nldm_220123.lib
     }
-    read_liberty $views/ceg_stream_ss.lib
+    read_liberty $views/ceg_stream_[string tolower $code].lib
+}
+
+# From the clock tree on, repair sees SS and FF at once, each with the partition's view of that
+# corner.
+proc read_corner_libraries {} {
+    global platform views flavours
+    source $platform/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach {corner code} {slow SS fast FF} {
+        foreach flavour $flavours {
+            foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+                read_liberty -corner $corner \
+                    $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${code}_nldm_$date.lib.gz
+            }
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${code}_nldm_220123.lib
+        }
+        read_liberty -corner $corner $views/ceg_stream_[string tolower $code].lib
+    }
 }
 
 proc read_layouts {} {
@@ -28,8 +46,13 @@ proc read_layouts {} {
     read_lef $views/ceg_stream.lef
 }
 
-proc load_stage {name} {
-    read_libraries
+# The corners are "both" (slow and fast), or one corner's code (SS, TT or FF).
+proc load_stage {name {corners SS}} {
+    if {$corners eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries $corners
+    }
     read_db $::env(BUILD_DIR)/$name.odb
 }
 
@@ -43,4 +66,15 @@ proc read_constraints {} {
     global platform
     read_sdc $::env(TOP_FLOW_DIR)/pemba_ceg.sdc
     source $platform/setRC.tcl
+    # The platform estimates clock wires at 51 ohm/um, but the trees are routed on M4 to M7, and M5
+    # (19 ohm/um) is the closer estimate.
+    set_wire_rc -clock -layer M5
+}
+
+# Cells that no stage may add: the platform's narrow cells, the partition's clock gates and the
+# flop without a scan twin. The RVT delay cells stay free for hold repair, which needs about a
+# third as many of them as of BUFx2.
+proc set_flow_dont_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+    unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 }

@@ -4,6 +4,7 @@
 source $::env(TOP_FLOW_DIR)/load.tcl
 load_stage 2_3_pins
 read_constraints
+set_flow_dont_use
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
