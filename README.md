@@ -19,9 +19,12 @@ and CI passes them with mutants and coverage. The partition has been routed
 once (run r3) and read by a full `signoff run`, which passed 19 checks and
 failed slack, electrical, clocks, grid and ir. The top is placed (run r2) and
 its routing on the routed partition's views is under way. Nothing is signed
-off, and the RTL is not frozen: the partition's setup miss calls for an RTL
-change in the placement ring. Figures below are from commit 457784b for the
-testbench and from the runs named.
+off, and the RTL is not frozen. After run r3, commit 49835fc moved the load
+enable of the ring's map queue a cycle later to remove r3's setup miss; that
+RTL passes the testbench, coverage and mutants and places at +48.5 ps, but
+has not been routed yet. Open items and their figures are listed in
+`signoff/pending`. Figures below are from commit 457784b for the testbench
+and from the runs named.
 
 | target | required | measured | from | state |
 |---|---|---|---|---|
