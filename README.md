@@ -23,20 +23,20 @@ off, and the RTL is not frozen. After run r3, commit 49835fc moved the load
 enable of the ring's map queue a cycle later to remove r3's setup miss; that
 RTL passes the testbench, coverage and mutants and places at +48.5 ps, but
 has not been routed yet. Open items and their figures are listed in
-`signoff/pending`. Figures below are from commit 457784b for the testbench
+`signoff/pending`. Figures below are from commit 49835fc for the testbench
 and from the runs named.
 
 | target | required | measured | from | state |
 |---|---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition routed: WNS -26.0 ps, 13 endpoints | run r3 | open |
 | hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition routed: SS +18.9 ps, FF +1.2 ps | run r3 | met in the partition |
-| cycles per worst-case codeword | <= 21.4 | 20.01 | testbench workload | met |
+| cycles per worst-case codeword | <= 21.4 | 20.02 | testbench workload, commit 49835fc | met |
 | partition utilization | 50% at routing | 46.8% | run r3 | open (sized for 15% growth, 7% came) |
 | SLVT share of cells | <= 25% | partition 13.2%, top 0% | run r3, `scripts/check_targets.py` | met at global route |
 | channels between partitions | <= 10 um | 4.32 um | run r2 | met |
 | receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | `scripts/check_targets.py` at global route | met |
 | static IR drop | 1.5% in the partition, 1.5% in the top | not counted (spare gates off the supply nets) | run r3 | open |
-| testbench mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | commit 457784b | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | commit 49835fc | met |
 | RTL line and branch coverage | 90% | passed | run r3 | met |
 | gate-level simulation, equivalence, LVS, routing | pass | passed on the partition | run r3 | met in the partition |
 
