@@ -85,31 +85,40 @@ Own checks
 Mutants
 =======
 
-In the run of commit 457784b, signoff's mutant check caught 26 of 30 mutants
-drawn over all modules and 16 of 20 in control logic. The survivors and what
-we found about them:
+In the top-level run of commit 49835fc, signoff's mutant check caught 26 of
+30 mutants drawn over all modules and 16 of 20 in control logic, with the
+same survivors as at commit 457784b under other numbers. The survivors and
+what we found about them:
 
 ========  ===================================================  ==============================================
 mutant    change                                               reading
 ========  ===================================================  ==============================================
-15        ``group_found[0]`` stuck at 0 in the ``later``       Bit 0 of the mask is always 0 there, since the
+16        ``group_found[0]`` stuck at 0 in the ``later``       Bit 0 of the mask is always 0 there, since the
           mask of ``ceg_place_pick``                           shift is at least one, so no input shows it.
-21        ``SE`` inverted on a counter clock gate of           The gate stays open, and the counters keep
+22        ``SE`` inverted on a counter clock gate of           The gate stays open, and the counters keep
           ``ceg_regs``                                         their own enable, so only power changes.
-24        the reset term of a value generator's ``load``       ``prng_load`` is high whenever the stream is
+25        the reset term of a value generator's ``load``       ``prng_load`` is high whenever the stream is
                                                                idle, which includes reset, so the term is
                                                                redundant.
-28        histogram write data bit 11 stuck at 0               Needs a bin count of 2,048, which no run of
+29        histogram write data bit 11 stuck at 0               Needs a bin count of 2,048, which no run of
                                                                under 40 s reaches.
 91        an inversion in the histogram's operation register   Not understood yet. The maps run, which reads
                                                                every bin, passes with it.
 93        a bit of the FIFO reserve pointer's reset value      It shortens the FIFO by 32 words, which only
                                                                moves the writer's waits.
-100       the zeroing of ``hist_rdata`` on a clear             The slave returns zero read data for every
+101       the zeroing of ``hist_rdata`` on a clear             The slave returns zero read data for every
                                                                write, so it is hidden at the top level.
-106       the writer's count register loads every cycle        The histogram takes the count from the first
+107       the writer's count register loads every cycle        The histogram takes the count from the first
                                                                beat, which is still right.
 ========  ===================================================  ==============================================
+
+The partition's own run (run r3, which draws over the partition's modules
+alone) also passed, with these survivors: bit 60 of the histogram's 64-bit
+increment (a long counter), the histogram macro's write clock inverted (the
+testbench has no delays, so a write on the falling edge looks the same), the
+FIFO's write enable stuck at 1 (the extra writes land at a pointer that the
+next real write overwrites), and an inverted test of the output stage's
+flush counter, which we have not analysed.
 
 Known weaknesses
 ================
