@@ -114,11 +114,12 @@ mutant    change                                               reading
 
 The partition's own run (run r3, which draws over the partition's modules
 alone) also passed, with these survivors: bit 60 of the histogram's 64-bit
-increment (a long counter), the histogram macro's write clock inverted (the
-testbench has no delays, so a write on the falling edge looks the same), the
-FIFO's write enable stuck at 1 (the extra writes land at a pointer that the
-next real write overwrites), and an inverted test of the output stage's
-flush counter, which we have not analysed.
+increment (a long counter), the histogram macro's write clock inverted, the
+FIFO's write enable stuck at 1, and an inverted test of the output stage's
+flush counter. By our reading, not yet tested, a write on the falling edge
+looks the same in a simulation without delays, and the FIFO's extra writes
+land at a pointer that the next real write overwrites. The flush counter
+survivor has not been analysed.
 
 Known weaknesses
 ================
