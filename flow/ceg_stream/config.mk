@@ -85,10 +85,10 @@ export POST_CTS_TCL           = $(STREAM_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # repair margins, after the tree and at global route (ps, and % of the slew limit)
-# Against the global-route estimate, extraction cost the worst setup path 34 ps (the ring's spare
-# map enable, fanout 67), the worst hold path 5 ps, and long nets a third more slew (308 ps
-# became 418 ps on a receive flop's output). Hold inside the partition also reads 4 to 6 ps worse
-# at the top than alone.
+# Against the global-route estimate, extraction cost the worst setup path 34 ps (a load enable of
+# fanout 67), the worst hold path 5 ps, and long nets a third more slew (308 ps became 418 ps on a
+# receive flop's output). Hold inside the partition also reads 4 to 6 ps worse at the top than
+# alone.
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN  = 10
 export SLEW_MARGIN        = 35

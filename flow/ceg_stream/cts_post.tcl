@@ -110,9 +110,17 @@ source $::env(STREAM_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set hold_before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^hold\d+$}]]
+proc hold_buffer_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        incr count [regexp {^hold\d+$} [$inst getName]]
+    }
+    return $count
+}
+
+set hold_before [hold_buffer_count]
 repair_timing_helper
-set hold_after [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^hold\d+$}]]
+set hold_after [hold_buffer_count]
 
 set result [catch {detailed_placement} message]
 if {$result} {
@@ -131,6 +139,10 @@ foreach scene {slow fast} {
     set corner [sta::find_scene $scene]
     puts $record [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $scene \
         [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+}
+source $::env(STREAM_FLOW_DIR)/clock_spread.tcl
+foreach line [register_clock_spread clk] {
+    puts $record $line
 }
 close $record
 foreach scene {slow fast} {

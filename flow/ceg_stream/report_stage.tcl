@@ -58,6 +58,20 @@ foreach scene {slow fast} name {SS FF} {
         [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
 }
+if {$stage eq "final"} {
+    set log [open $::env(LOG_DIR)/5_2_route.log]
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $log]]
+    close $log
+    if {![llength $counts]} {
+        error "report_stage.tcl: no violation count in the detailed route log"
+    }
+    puts $summary [format "detailed route: %d markers after the first iteration, %d after the last of %d" \
+        [lindex $counts 1] [lindex $counts end] [expr {[llength $counts] / 2}]]
+}
+source $::env(STREAM_FLOW_DIR)/clock_spread.tcl
+foreach line [register_clock_spread clk] {
+    puts $summary $line
+}
 close $summary
 
 # worst paths and clock
