@@ -87,6 +87,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The spine's scan flops are swapped in at the floorplan and its chains 16 to 19 stitched after global placement. The RTL ties their outputs low."
 
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]",
+    "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+    "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+    "ahb_htrans[0]", "ahb_hburst", "ahb_hprot",
+]
+reason = "The AHB-Lite slave decodes the byte address up to bit 14 and takes a transfer on htrans[1] alone. It does not use hburst or hprot (pemba-ceg interface, top-level ports)."
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]

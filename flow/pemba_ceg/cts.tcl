@@ -47,7 +47,7 @@ foreach name $stream_instances {
         }
         set buffer ${name}_clk_tap$count
         insert_buffer -buffer_cell $tap_cell -load_pins [get_pins $name/clk] -location [list $tap_x $pin_y] \
-            -buffer_name $buffer -net_name ${name}_clk_tap$count
+            -buffer_name $buffer -net_name ${name}_clk_tap_net$count
         estimate_parasitics -placement
         set after [tap_errors $name]
         if {[worst_error $after] >= [worst_error $errors]} {

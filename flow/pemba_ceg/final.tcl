@@ -19,7 +19,11 @@ check_placement -verbose
 set build $::env(BUILD_DIR)
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build/6_final.v
+set taps {}
+foreach flavour $flavours {
+    lappend taps TAPCELL_ASAP7_75t_$flavour
+}
+write_verilog -remove_cells [concat $fillers $taps] $build/6_final.v
 
 # parasitics
 define_process_corner -ext_model_index 0 X

@@ -48,20 +48,43 @@ report_clock_skew -digits 1
 puts "\n== electrical"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# utilization
+# The spine is the column between the partitions, and its rows are counted whole, as at placement.
+# Taps count as cells, filler cells do not.
 puts "\n== utilization"
 report_design_area
-set core [$block getCoreArea]
+set spine_x0 [[[$block findInst u_stream0] getBBox] xMax]
+set spine_x1 [[[$block findInst u_stream2] getBBox] xMin]
+set row_area 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [expr {max([$box xMin], $spine_x0)}]
+    set x1 [expr {min([$box xMax], $spine_x1)}]
+    if {$x1 > $x0} {
+        set row_area [expr {$row_area + double($x1 - $x0) * [$box dy]}]
+    }
+}
 set cells 0
 set cell_area 0
+set spine_cells 0
+set spine_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
         continue
     }
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
     incr cells
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    set box [$inst getBBox]
+    if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1} {
+        incr spine_cells
+        set spine_area [expr {$spine_area + $area}]
+    }
 }
-puts [format "standard cells without fill and taps: %d, %.1f um2" $cells [expr {$cell_area / $dbu / $dbu}]]
+puts [format "standard cells and taps: %d, %.1f um2" $cells [expr {$cell_area / $dbu / $dbu}]]
+puts [format "spine: %d cells, %.1f um2 on %.1f um2 of rows, %.1f%%" $spine_cells \
+    [expr {$spine_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100 * $spine_area / $row_area}]]
 
 if {$sdc_warnings} {
     error "final_report.tcl: $sdc_warnings warnings while reading the constraints"

@@ -109,7 +109,11 @@ foreach row [$block getRows] {
 }
 puts "floorplan.tcl: $trimmed rows in the channels cut back to the spine"
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# taps
+# The partition is tapped with the LVT tap cell, and the layout check counts a tap in the merged
+# GDS only by a master that the top uses too, so the top takes the same cell.
+set tap_master TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
 # scan flops

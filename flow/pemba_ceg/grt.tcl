@@ -12,9 +12,10 @@ set records $::env(BUILD_DIR)/records
 file mkdir $reports $records
 
 # partition outputs
-# repair_design leaves the slew of a net that a partition pin drives alone, and the partitions'
+# repair_design does not mend the slew of a net that a partition pin drives, and the partitions'
 # scan outputs run 125 um to the south edge. Each partition output whose net spans more than
-# 40 um gets a buffer next to its pin.
+# 40 um gets a buffer next to its pin. The buffer and its net get distinct names, because the
+# tool makes each name unique on its own and a net named like a cell stops Verilog readers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set output_buffers 0
@@ -34,7 +35,7 @@ foreach name {u_stream0 u_stream1 u_stream2 u_stream3} {
         incr output_buffers
         insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
             -location [list [expr {$x / double($dbu) + $side}] [expr {$y / double($dbu)}]] \
-            -buffer_name stream_output$output_buffers -net_name stream_output$output_buffers
+            -buffer_name stream_output_buffer$output_buffers -net_name stream_output_net$output_buffers
     }
 }
 puts "grt.tcl: $output_buffers partition outputs buffered"

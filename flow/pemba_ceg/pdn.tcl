@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.752 -offset 0.3
+# The M5 straps are cut over the partitions, so their pitch and offset put the outer pairs just
+# inside the spine's rows at both edges. With a pitch of 10.752 um the west column was fed from
+# 9 um away and dropped 13 mV under the transmit bands.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 11.28 -offset 6.54
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 10.752 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

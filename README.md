@@ -10,35 +10,33 @@ the maps into a 200-bit error image. The top level, `pemba_ceg`, places four
 partitions around a spine that XORs the images into the line and holds the
 AHB-Lite register slave. The design is in ASAP7.
 
-![ceg_stream routed (run r3)](runs/images/ceg_stream_route_r3.png)
+![ceg_stream routed (run r4)](runs/images/ceg_stream_route_r4.png)
 
 ## Status
 
 The RTL of both levels, the reference model and the testbench are complete,
-and CI passes them with mutants and coverage. The partition has been routed
-once (run r3) and read by a full `signoff run`, which passed 19 checks and
-failed slack, electrical, clocks, grid and ir. The top is placed (run r2) and
-its routing on the routed partition's views is under way. Nothing is signed
-off, and the RTL is not frozen. After run r3, commit 49835fc moved the load
-enable of the ring's map queue a cycle later to remove r3's setup miss; that
-RTL passes the testbench, coverage and mutants and places at +48.5 ps, but
-has not been routed yet. Open items and their figures are listed in
-`signoff/pending`. Figures below are from commit 49835fc for the testbench
-and from the runs named.
+and CI passes them with mutants and coverage. The partition `ceg_stream`,
+rebuilt on commit 49835fc, reaches SIGNOFF OPEN (run r4): every check of
+`signoff run` passes except `record`, which needs a recorded run. The top is
+placed (run r2) and was routed once on trial views of the partition; it has
+not yet been rebuilt on the routed partition's views or run through a full
+`signoff run`. Nothing is signed off and the RTL is not frozen. Open items
+are listed in `signoff/pending`. Figures below are from commit 49835fc and
+the runs named.
 
 | target | required | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition routed: WNS -26.0 ps, 13 endpoints | run r3 | open |
-| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition routed: SS +18.9 ps, FF +1.2 ps | run r3 | met in the partition |
-| cycles per worst-case codeword | <= 21.4 | 20.02 | testbench workload, commit 49835fc | met |
-| partition utilization | 50% at routing | 46.8% | run r3 | open (sized for 15% growth, 7% came) |
-| SLVT share of cells | <= 25% | partition 13.2%, top 0% | run r3, `scripts/check_targets.py` | met at global route |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition: +40.8 ps | run r4, signoff | met in the partition, top open |
+| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition: +4.3 ps at FF | run r4, signoff | met in the partition, top open |
+| cycles per worst-case codeword | <= 21.4 | 20.02 | testbench workload | met |
+| partition utilization | 50% at routing | 47.9% | run r4 | open |
+| SLVT share of cells | <= 25% | partition 13.2%, top 0% | `scripts/check_targets.py` at global route | met |
 | channels between partitions | <= 10 um | 4.32 um | run r2 | met |
 | receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | `scripts/check_targets.py` at global route | met |
-| static IR drop | 1.5% in the partition, 1.5% in the top | not counted (spare gates off the supply nets) | run r3 | open |
-| testbench mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | commit 49835fc | met |
-| RTL line and branch coverage | 90% | passed | run r3 | met |
-| gate-level simulation, equivalence, LVS, routing | pass | passed on the partition | run r3 | met in the partition |
+| static IR drop | 1.5% in the partition, 1.5% in the top | partition 1.44% | run r4, signoff | met in the partition, top open |
+| testbench mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 16 of 20, partition 27 of 30 and 19 of 20 | commit 49835fc, run r4 | met |
+| RTL line and branch coverage | 90% | 100% and 99.5% | run r4 | met |
+| DRC, LVS, equivalence, gate-level simulation | pass | pass | run r4 | met in the partition, top open |
 
 ## Layout of the repository
 
