@@ -168,11 +168,39 @@ if {$parasitics} {
     if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
             || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         problem "cannot read report_parasitic_annotation"
-    } elseif {$unannotated + $partial} {
-        problem "$unannotated unannotated and $partial partially annotated drivers"
+    } else {
+        # A driver whose net reaches no load (dummy clock loads, spare gates, unread macro outputs
+        # and unread input ports) has no wire to extract, so only the others count.
+        set loaded {}
+        set floating 0
+        foreach name [split $text "\n"] {
+            set name [string trim $name]
+            if {$name eq "" || [string match "Found *" $name]} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+            set loads 0
+            if {[llength $net]} {
+                set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+            }
+            if {$loads} {
+                lappend loaded $name
+            } else {
+                incr floating
+            }
+        }
+        if {$unannotated + $partial != [llength $loaded] + $floating} {
+            problem "cannot read the list of $unannotated unannotated drivers"
+        }
+        puts "flat: $corner $mode $floating unannotated drivers reach no load"
         set file [open $out/unannotated.txt w]
         puts $file $text
         close $file
+        if {[llength $loaded] + $partial} {
+            problem "[llength $loaded] unannotated drivers with loads (first [lindex $loaded 0]) and $partial partially annotated"
+        }
     }
 }
 
