@@ -6,11 +6,12 @@ patience = 2
 [vars]
 views = "build/ceg_stream/views"
 stream = "build/ceg_stream/results/asap7/ceg_stream/base"
+top = "build/pemba_ceg"
 
 [files]
-synth = "build/pemba_ceg/1_synth.v"
-odb = "build/pemba_ceg/6_final.odb"
-gds = "build/pemba_ceg/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 # One SDC serves both modes, which it tells apart by SIGNOFF_MODE.
 [[mode]]
