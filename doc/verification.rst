@@ -85,10 +85,9 @@ Own checks
 Mutants
 =======
 
-In the top-level run of commit 49835fc, signoff's mutant check caught 26 of
-30 mutants drawn over all modules and 16 of 20 in control logic, with the
-same survivors as at commit 457784b under other numbers. The survivors and
-what we found about them:
+In the top-level run r5 (commit 49835fc's RTL), signoff's mutant check caught
+26 of 30 mutants drawn over all modules and 16 of 20 in control logic. The
+survivors, and what we found about each:
 
 ========  ===================================================  ==============================================
 mutant    change                                               reading
@@ -100,17 +99,31 @@ mutant    change                                               reading
 25        the reset term of a value generator's ``load``       ``prng_load`` is high whenever the stream is
                                                                idle, which includes reset, so the term is
                                                                redundant.
-29        histogram write data bit 11 stuck at 0               Needs a bin count of 2,048, which no run of
-                                                               under 40 s reaches.
-91        an inversion in the histogram's operation register   Not understood yet. The maps run, which reads
-                                                               every bin, passes with it.
-93        a bit of the FIFO reserve pointer's reset value      It shortens the FIFO by 32 words, which only
-                                                               moves the writer's waits.
-101       the zeroing of ``hist_rdata`` on a clear             The slave returns zero read data for every
-                                                               write, so it is hidden at the top level.
-107       the writer's count register loads every cycle        The histogram takes the count from the first
-                                                               beat, which is still right.
+29        histogram write data bit 11 stuck at 0               Now caught by the long one-burst step of
+                                                               ``+test=rate_switch``, which counts 2,060
+                                                               codewords into one bin and reads it back.
+91        an inversion in the histogram's operation register   Equivalent. The register flips in every
+                                                               cycle it is not loaded, and it is read
+                                                               exactly two cycles after a load, with no load
+                                                               in between, so the two flips cancel.
+93        a bit of the FIFO reserve pointer's reset value      Now caught by the same step: the FIFO holds 5
+                                                               maps instead of 7, and ``BURSTS`` at the stop
+                                                               is 11 ahead of ``CODEWORDS`` instead of 13.
+101       the zeroing of ``hist_rdata`` on a clear             Equivalent. ``ceg_regs`` answers every write
+                                                               with zero read data, and every histogram read
+                                                               loads ``hist_rdata`` again before its answer.
+106       the writer's count register loads every cycle        Equivalent. The output stage takes the count
+                                                               only from the first beat of a map, which is
+                                                               loaded when the map is taken.
 ========  ===================================================  ==============================================
+
+The two new checks were run on the mutated netlist of run r5 with each
+mutant selected, where they failed, and on the RTL, where the bench passed.
+The full mutant check has not been run again since. The test for 93 rests on
+how far the ring runs ahead, which follows from the ring's description
+(every slot holds a drawn burst while it waits). A looser reading of that
+description guarantees only about ten maps ahead, which the mutant also
+meets.
 
 The partition's own run (run r3, which draws over the partition's modules
 alone) also passed, with these survivors: bit 60 of the histogram's 64-bit
