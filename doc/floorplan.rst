@@ -76,9 +76,9 @@ spine is 70.2 um wide.
 
 The spine's width is set by its north pins. The north edge has 1,716 pins and
 the south edge 1,644. In the spine they take every third M5 track and every
-second M7 track (0.144 and 0.128 um), which gives 954 places for 918 pins
+second M7 track (0.144 and 0.128 um), which gives 959 places for 918 pins
 after the straps. The receive pins over the partitions use M7, each within
-0.47 um of the partition pin below it. Nothing of the top crosses a partition
+0.6 um of the partition pin below it. Nothing of the top crosses a partition
 except on M7, so every horizontal top-level route stays in the spine.
 
 The transmit registers form four bands across the spine: R1 at the north
@@ -140,3 +140,11 @@ straps over everything and supply pins on M7. The IR drop limit of 3% is
 shared out as 1.5% inside a partition and 1.5% in the top grid, since the
 drops add. The macros count 1.0 mW per table, 3.0 mW per FIFO and 2.0 mW per
 histogram.
+
+The top's M7 straps come in VDD and VSS pairs at a pitch of 11.712 um, which
+is 1/18 of the 210.816 um between the middles of a west and an east copy, so
+that a pair stands over the middle of every partition. The sign-off grid
+model joins a partition to the grid at its middle, on each of its M6 supply
+pins. With the first pitch of 10.752 um the nearest strap was 3.2 um away,
+and the M6 pins alone dropped 12.8 mV (run r5). With the pairs over the
+middles the spine sets the top's drop, at 0.98% (VDD) and 0.99% (VSS).

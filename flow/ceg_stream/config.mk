@@ -37,15 +37,15 @@ export ADDER_MAP_FILE       =
 export SYNTH_HIERARCHICAL   = 0
 
 # floorplan
-# Core from the synthesized netlist: 4,575 um2 of cells and 7,507 flops, whose scan swap adds
-# 547 um2 (0.073 um2 a flop). With 15% growth to routing that makes 5,890 um2, and with the macros
-# (691 um2) and taps (about 50 um2) at 50% utilization a core of 13,262 um2. It is 139.536 by
-# 95.040 um (2584 sites by 352 rows, 1.47 to 1), its height a whole number of 2.16 um steps.
+# Core from the routed layout of run r4, whose cells, taps and macros took 6,353 um2, so 50%
+# utilization needs 12,706 um2. The core is 139.536 by 90.720 um (2584 sites by 336 rows), its
+# height a whole number of 2.16 um steps. The first outline, sized for 15% growth from synthesis,
+# was 4.32 um higher and routed at 47.9%.
 # The margin keeps the edge rails and their vias inside the die. North and south it is 2.16 um,
 # a whole number of rows and of M4 tracks, so that the macros flush with the core edges keep their
 # pins on M4 tracks.
-export DIE_AREA  = 0 0 140.616 99.360
-export CORE_AREA = 0.540 2.160 140.076 97.200
+export DIE_AREA  = 0 0 140.616 95.040
+export CORE_AREA = 0.540 2.160 140.076 92.880
 export FOOTPRINT_TCL      = $(STREAM_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export IO_PLACER_H = M4
