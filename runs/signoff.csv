@@ -1,0 +1,14 @@
+name,figure,value
+ceg_stream,bench_codeword_cycles,20.02
+ceg_stream,cell_area_um2,5584.9
+ceg_stream,core_area_um2,12658.7
+ceg_stream,die_area_um2,13364.1
+ceg_stream,excepted_endpoints,0
+ceg_stream,exceptions,2
+ceg_stream,hold_slack_ns,0.004598
+ceg_stream,period_ns,0.941
+ceg_stream,power_mw,54.77
+ceg_stream,setup_slack_ns,0.045197
+ceg_stream,synth_cells,31341
+ceg_stream,timed_endpoints,31790
+ceg_stream,wire_length_um,302955
