@@ -15,4 +15,5 @@ r3     ceg_stream  final            -26.0    -89.8   +1.2 FF   0           0    
 r4     ceg_stream  sign-off (OPEN)  +40.8    0       +4.3 FF   0           0      35,494 cells, 47.9%
 r5     pemba_ceg   sign-off (FAIL)  +84.9    0       +9.1 FF   0           0      spine 16,393 cells, 18.5%
 r6     ceg_stream  sign-off (PASS)  +45.2    0       +4.6 FF   0           0      35,040 cells, 49.9%
+r7     pemba_ceg   sign-off (PASS)  +112.9   0       +6.6 FF   0           0      spine 16,199 cells, 19.1%
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================
