@@ -26,11 +26,14 @@ growth and 50% utilization at routing::
 
     core = (1.15 x (4,575 + 547) + 691 + 50 taps) / 0.50 = 13,262 um2
 
-With the plan's aspect ratio of about 1.5 to 1 this is a core of 139.5 by
-95.0 um. The die adds 0.54 um east and west and 2.16 um north and south, a
-whole number of rows and M4 tracks, so that macros flush with the core edge
-keep their pins on tracks. The die is 140.616 by 99.360 um. At placement the
-utilization was 44.0%.
+With the plan's aspect ratio of about 1.5 to 1 this was a core of 139.5 by
+95.0 um. It routed at 47.9% (run r4), because cell area grew 9% from
+placement to routing rather than 15%. The routed cells, taps and macros took
+6,353 um2, so 50% needs 12,706 um2, and the core was lowered by two steps of
+2.16 um (eight rows) to 139.536 by 90.720 um. The die adds 0.54 um east and
+west and 2.16 um north and south, a whole number of rows and M4 tracks, so
+that macros flush with the core edge keep their pins on tracks. It routed at
+49.6% (run r6).
 
 The partition is drawn as the west copy, with its spine edge to the east:
 
@@ -67,7 +70,7 @@ pin takes the track nearest mid-height, with two free tracks on each side.
 Top level
 =========
 
-The die is 351.432 by 207.360 um. The west column holds ``u_stream0`` (south)
+The die is 351.432 by 198.720 um. The west column holds ``u_stream0`` (south)
 and ``u_stream1`` (north) in R0, and the east column ``u_stream2`` and
 ``u_stream3`` mirrored (MY), so that every spine edge faces the spine. Copies
 are placed with ``place_macro`` on the site grid, so the mirrored ones stay on
@@ -148,3 +151,22 @@ model joins a partition to the grid at its middle, on each of its M6 supply
 pins. With the first pitch of 10.752 um the nearest strap was 3.2 um away,
 and the M6 pins alone dropped 12.8 mV (run r5). With the pairs over the
 middles the spine sets the top's drop, at 0.98% (VDD) and 0.99% (VSS).
+
+Outlines at RTL freeze
+======================
+
+The RTL was frozen at commit 49835fc, the last change to ``rtl/`` and
+``models/``. The outlines that give 50% partition utilization at routing
+are:
+
+==========================  ===================  ===========
+outline                     size (um)            area (um2)
+==========================  ===================  ===========
+``ceg_stream`` die          140.616 x 95.040     13,364.1
+``ceg_stream`` core         139.536 x 90.720     12,658.7
+``pemba_ceg`` die           351.432 x 198.720    69,836.6
+==========================  ===================  ===========
+
+The top's die follows from the partition's: two copies and a 70.2 um spine
+across, two copies, a 4.32 um channel and 2.16 um edges up. After the freeze
+an RTL change needs a reason from a report, a review or a failing test.

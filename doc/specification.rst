@@ -22,6 +22,9 @@ Ports, registers and their access rules are in the interface specification
 grid in *Floorplan and clocking*. This page describes what the design does and how it
 is built. The Python reference model in ``model/`` follows it bit for bit.
 
+The RTL is frozen at commit 49835fc. The outlines at the freeze are given in
+*Floorplan and clocking*, section *Outlines at RTL freeze*.
+
 Line order
 ==========
 
