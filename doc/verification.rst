@@ -56,8 +56,10 @@ sync            A lost ``tx_in_sync`` and a moved one during injection: counters
                 the next map intact.
 rate_switch     Leaving rate-test mode in a run (discard, underflow, later maps
                 whole and in order), a stop and restart that repeats the golden
-                sequence, and a table change between stop and start after which
-                no codeword of the old tables is sent.
+                sequence, a table change between stop and start after which
+                no codeword of the old tables is sent, and 2,060 one-burst
+                codewords counted into one histogram bin with the engine's lead
+                over the line checked at the stop.
 ==============  ==================================================================
 
 Own checks
@@ -78,7 +80,7 @@ Own checks
    * - ``scripts/scan_shift.sh``
      - Shifts a pseudo-random pattern through every chain of a level's netlist in Icarus, with cells from the kit's Liberty, and checks each chain's length and polarity as traced in the database.
    * - ``scripts/flat_timing.sh``
-     - Flat timing of both levels in OpenSTA with each level's SPEF (the partition's under each instance path), at SS, TT and FF in func and shift.
+     - Flat timing of both levels in OpenSTA with each level's SPEF (the partition's under each instance path), at SS, TT and FF in func and shift. A driver without parasitics fails it unless its net reaches no load; with one loaded net taken out of the top's SS parasitics it failed as it should.
    * - ``scripts/check_targets.py``
      - Partition utilization (50% within two points), channel widths (10 um at most), SLVT share (25% at most), the register stages of the receive and transmit paths, and the clock-tree slew limit where an SDC sets one.
 

@@ -10,33 +10,40 @@ the maps into a 200-bit error image. The top level, `pemba_ceg`, places four
 partitions around a spine that XORs the images into the line and holds the
 AHB-Lite register slave. The design is in ASAP7.
 
-![ceg_stream routed (run r4)](runs/images/ceg_stream_route_r4.png)
+![pemba_ceg routed, with the four partitions around the spine (run r7)](runs/images/pemba_ceg_route_r7.png)
 
 ## Status
 
-The RTL of both levels, the reference model and the testbench are complete,
-and CI passes them with mutants and coverage. The partition `ceg_stream`,
-rebuilt on commit 49835fc, reaches SIGNOFF OPEN (run r4): every check of
-`signoff run` passes except `record`, which needs a recorded run. The top is
-placed (run r2) and was routed once on trial views of the partition; it has
-not yet been rebuilt on the routed partition's views or run through a full
-`signoff run`. Nothing is signed off and the RTL is not frozen. Open items
-are listed in `signoff/pending`. Figures below are from commit 49835fc and
-the runs named.
+The RTL is frozen at commit 49835fc. Both levels are routed, streamed to
+GDS and signed off by `signoff run`: the partition `ceg_stream` gives
+SIGNOFF PASS (run r6) and the top `pemba_ceg`, whose `levels` check reads
+the partition's run, gives SIGNOFF PASS (run r7). The project's own checks
+pass on those layouts except flat timing, which missed hold at FF by 0.8 ps
+on three receive inputs (run r7). The fix, a larger hold margin in the top's
+repair, is in run r8. The design is therefore not yet signed off as a whole.
+Figures below are from runs r6 and r7, built from the scripts of commit d2b194d on the RTL of commit 49835fc.
 
 | target | required | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition: +40.8 ps | run r4, signoff | met in the partition, top open |
-| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition: +4.3 ps at FF | run r4, signoff | met in the partition, top open |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps, top +112.9 ps, flat +56.9 ps | r6, r7 (signoff), flat timing | met |
+| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +6.6 ps, flat -0.8 ps at FF | r6, r7 (signoff), flat timing | met per level, flat open |
 | cycles per worst-case codeword | <= 21.4 | 20.02 | testbench workload | met |
-| partition utilization | 50% at routing | 47.9% | run r4 | open |
-| SLVT share of cells | <= 25% | partition 13.2%, top 0% | `scripts/check_targets.py` at global route | met |
-| channels between partitions | <= 10 um | 4.32 um | run r2 | met |
-| receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | `scripts/check_targets.py` at global route | met |
-| static IR drop | 1.5% in the partition, 1.5% in the top | partition 1.44% | run r4, signoff | met in the partition, top open |
-| testbench mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 16 of 20, partition 27 of 30 and 19 of 20 | commit 49835fc, run r4 | met |
-| RTL line and branch coverage | 90% | 100% and 99.5% | run r4 | met |
-| DRC, LVS, equivalence, gate-level simulation | pass | pass | run r4 | met in the partition, top open |
+| partition utilization | 50% | 49.9% | r6, `scripts/check_targets.py` | met (48 to 52%) |
+| channels between partitions | <= 10 um | 4.32 um | r7, `scripts/check_targets.py` | met |
+| SLVT share of cells | <= 25% | partition 6.8%, top 0% | r6, r7, `scripts/check_targets.py` | met |
+| receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | r7, `scripts/check_targets.py` | met |
+| static IR drop | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.02% | r6, r7 (signoff) | met |
+| scan shift through every chain | pass | 4 partition chains, 20 top chains | r6, r7, `scripts/scan_shift.sh` | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 27 of 30 and 19 of 20 | r6, r7 (signoff) | met |
+| RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | r6, r7 (signoff) | met |
+| DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | r6, r7 (signoff) | met |
+
+The outlines at the freeze are 140.616 by 95.040 um for the partition die
+(core 139.536 by 90.720 um) and 351.432 by 198.720 um for the top's die.
+Open items stand in `signoff/pending` (empty now) and in the known weaknesses
+of the verification notes. Thin margins: FF hold of 4.6 ps inside the
+partition and the partition's IR drop of 1.44% against 1.5%. The SRAM macros
+have a typical-only Liberty view, so timing through them is an estimate.
 
 ## Layout of the repository
 
@@ -73,7 +80,11 @@ each step below and ends with a line `ci: N passed, M failed`:
   and `signoff run --early` on the placed partition, and `signoff run --early`
   on the top.
 
-Outside CI, on routed databases: `make scan-shift-stream`, `make
-scan-shift-top`, `make flat-timing` and `make targets` run the project's own
-checks (scan shift through every chain, flat timing of both levels with
-extracted parasitics, and the targets that `signoff` does not measure).
+`make signoff` rebuilds both levels from a clean checkout to GDS (about 2.5
+hours on 8 cores), runs `signoff run` on the partition and then on the top,
+and runs the project's own checks: `make scan-shift-stream`, `make
+scan-shift-top`, `make flat-timing` and `make targets` (scan shift through
+every chain, flat timing of both levels with the sign-off parasitics, and
+the targets that `signoff` does not measure). `make handoff` gathers the
+hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and SDC) in `build/handoff`.
