@@ -79,12 +79,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # timing repair
-# Hold inside the partition reads a few ps worse at the top than alone, and flat timing moves the
-# top's partition paths by as much, hence the margin. Every port path needs hold buffers,
+# The partition's timing view asks about 7 ps less hold at its receive inputs than flat timing
+# does, and routing takes a few ps more. With a margin of 8 ps flat timing missed hold at FF by
+# 0.8 ps on three receive bits, hence 16 ps. Every port path needs hold buffers,
 # because its budget counts from the mean register with derates on the whole tree, so the buffer
 # limit is raised.
 set hold_before [llength [get_cells -quiet hold*]]
-repair_timing -setup_margin 0 -hold_margin 8 -max_buffer_percent 60 -verbose
+repair_timing -setup_margin 0 -hold_margin 16 -max_buffer_percent 60 -verbose
 set hold_after [llength [get_cells -quiet hold*]]
 
 detailed_placement

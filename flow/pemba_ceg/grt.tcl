@@ -61,7 +61,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 
 estimate_parasitics -global_routing
 set hold_before [llength [get_cells -quiet hold*]]
-repair_timing -setup_margin 0 -hold_margin 8 -max_buffer_percent 60 -verbose
+repair_timing -setup_margin 0 -hold_margin 16 -max_buffer_percent 60 -verbose
 set hold_after [llength [get_cells -quiet hold*]]
 global_route -start_incremental
 detailed_placement
