@@ -13,16 +13,16 @@ ceg_stream,synth_cells,31341
 ceg_stream,timed_endpoints,31790
 ceg_stream,wire_length_um,302955
 pemba_ceg,bench_codeword_cycles,20.02
-pemba_ceg,cell_area_um2,2630.63
+pemba_ceg,cell_area_um2,2681.04
 pemba_ceg,core_area_um2,69646.8
 pemba_ceg,die_area_um2,69836.6
 pemba_ceg,excepted_endpoints,352
 pemba_ceg,exceptions,10
-pemba_ceg,hold_slack_ns,0.006565
+pemba_ceg,hold_slack_ns,0.01048
 pemba_ceg,max_delays_ns,0.941
 pemba_ceg,period_ns,0.941
-pemba_ceg,power_mw,239.894
-pemba_ceg,setup_slack_ns,0.112907
+pemba_ceg,power_mw,239.979
+pemba_ceg,setup_slack_ns,0.08869
 pemba_ceg,synth_cells,10323
 pemba_ceg,timed_endpoints,24882
-pemba_ceg,wire_length_um,317945
+pemba_ceg,wire_length_um,318206
