@@ -10,40 +10,45 @@ the maps into a 200-bit error image. The top level, `pemba_ceg`, places four
 partitions around a spine that XORs the images into the line and holds the
 AHB-Lite register slave. The design is in ASAP7.
 
-![pemba_ceg routed, with the four partitions around the spine (run r7)](runs/images/pemba_ceg_route_r7.png)
+![pemba_ceg routed, with the four partitions around the spine (run r8)](runs/images/pemba_ceg_route_r8.png)
 
 ## Status
 
 The RTL is frozen at commit 49835fc. Both levels are routed, streamed to
-GDS and signed off by `signoff run`: the partition `ceg_stream` gives
-SIGNOFF PASS (run r6) and the top `pemba_ceg`, whose `levels` check reads
-the partition's run, gives SIGNOFF PASS (run r7). The project's own checks
-pass on those layouts except flat timing, which missed hold at FF by 0.8 ps
-on three receive inputs (run r7). The fix, a larger hold margin in the top's
-repair, is in run r8. The design is therefore not yet signed off as a whole.
-Figures below are from runs r6 and r7, built from the scripts of commit d2b194d on the RTL of commit 49835fc.
+GDS and pass `signoff run`: the partition `ceg_stream` gives SIGNOFF PASS
+(run r6) and the top `pemba_ceg`, whose `levels` check reads the
+partition's run, gives SIGNOFF PASS (run r8). The project's own checks pass
+on those layouts: flat timing of both levels in all four placed contexts,
+scan shift through every chain and the targets that `signoff` does not
+measure. These runs were made stage by stage with the committed scripts of
+commit f5a6b05. A single `make signoff` from a clean checkout, which
+rebuilds and checks everything in one go, had not completed when these
+figures were written, so the design is not yet declared signed off. The
+pending list (`signoff/pending`) is empty.
 
 | target | required | measured | from | state |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps, top +112.9 ps, flat +56.9 ps | r6, r7 (signoff), flat timing | met |
-| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +6.6 ps, flat -0.8 ps at FF | r6, r7 (signoff), flat timing | met per level, flat open |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps, top +88.7 ps, flat +56.9 ps | r6, r8 (signoff), flat timing on r8 | met |
+| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | r6, r8 (signoff), flat timing on r8 | met |
 | cycles per worst-case codeword | <= 21.4 | 20.02 | testbench workload | met |
 | partition utilization | 50% | 49.9% | r6, `scripts/check_targets.py` | met (48 to 52%) |
-| channels between partitions | <= 10 um | 4.32 um | r7, `scripts/check_targets.py` | met |
-| SLVT share of cells | <= 25% | partition 6.8%, top 0% | r6, r7, `scripts/check_targets.py` | met |
-| receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | r7, `scripts/check_targets.py` | met |
-| static IR drop | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.02% | r6, r7 (signoff) | met |
-| scan shift through every chain | pass | 4 partition chains, 20 top chains | r6, r7, `scripts/scan_shift.sh` | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 27 of 30 and 19 of 20 | r6, r7 (signoff) | met |
-| RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | r6, r7 (signoff) | met |
-| DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | r6, r7 (signoff) | met |
+| channels between partitions | <= 10 um | 4.32 um | r8, `scripts/check_targets.py` | met |
+| SLVT share of cells | <= 25% | partition 6.8%, top 0% | r6, r8, `scripts/check_targets.py` | met |
+| receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | r8, `scripts/check_targets.py` | met |
+| static IR drop | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.01% | r6, r8 (signoff) | met |
+| scan shift through every chain | pass | 4 partition chains, 20 top chains | r6, r8, `scripts/scan_shift.sh` | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 27 of 30 and 19 of 20 | r6, r8 (signoff) | met |
+| RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | r6, r8 (signoff) | met |
+| DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | r6, r8 (signoff) | met |
 
 The outlines at the freeze are 140.616 by 95.040 um for the partition die
 (core 139.536 by 90.720 um) and 351.432 by 198.720 um for the top's die.
-Open items stand in `signoff/pending` (empty now) and in the known weaknesses
-of the verification notes. Thin margins: FF hold of 4.6 ps inside the
-partition and the partition's IR drop of 1.44% against 1.5%. The SRAM macros
-have a typical-only Liberty view, so timing through them is an estimate.
+The thinnest margins are FF hold (+1.6 ps flat, inside the partition) and
+the partition's IR drop of 1.44% against 1.5%. The SRAM macros have a
+typical-only Liberty view, so timing through them is an estimate. The DRC
+deck reads a sample of windows (36 of 150 in the partition, 144 of 720 at
+the top). Known weaknesses of the testbench are listed in the verification
+notes.
 
 ## Layout of the repository
 
