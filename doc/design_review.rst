@@ -49,8 +49,8 @@ fix is in the specification, and the last column names the testbench run
    * - R7
      - At 116 by 78 um the partition was 49.6% full at synthesis and would reach 53 to 60% once routed.
      - medium
-     - Size the outline from the synthesized area for 15% growth and 50% at routing, and confirm it by a placed run.
-     - run r1
+     - Size the outline from the synthesized area for 15% growth and 50% at routing, and confirm it by a placed run. Growth came out at 9%, so the core was set again from the routed area.
+     - runs r1, r4 and r6
    * - R8
      - Flops behind a clock gate that is off during reset never see a synchronous reset.
      - medium
