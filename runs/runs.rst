@@ -17,4 +17,5 @@ r5     pemba_ceg   sign-off (FAIL)  +84.9    0       +9.1 FF   0           0    
 r6     ceg_stream  sign-off (PASS)  +45.2    0       +4.6 FF   0           0      35,040 cells, 49.9%
 r7     pemba_ceg   sign-off (PASS)  +112.9   0       +6.6 FF   0           0      spine 16,199 cells, 19.1%
 r8     pemba_ceg   sign-off (PASS)  +88.7    0       +10.5 FF  0           0      spine 16,693 cells, 19.3%
+r9     both        make signoff     +45.2    0       +4.6 FF   0           0      as r6 and r8 (PASS)
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================

@@ -15,16 +15,14 @@ AHB-Lite register slave. The design is in ASAP7.
 ## Status
 
 The RTL is frozen at commit 49835fc. Both levels are routed, streamed to
-GDS and pass `signoff run`: the partition `ceg_stream` gives SIGNOFF PASS
-(run r6) and the top `pemba_ceg`, whose `levels` check reads the
-partition's run, gives SIGNOFF PASS (run r8). The project's own checks pass
-on those layouts: flat timing of both levels in all four placed contexts,
-scan shift through every chain and the targets that `signoff` does not
-measure. These runs were made stage by stage with the committed scripts of
-commit f5a6b05. A single `make signoff` from a clean checkout, which
-rebuilds and checks everything in one go, had not completed when these
-figures were written, so the design is not yet declared signed off. The
-pending list (`signoff/pending`) is empty.
+GDS and signed off. One `make signoff` from a clean checkout of commit
+df28522 rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS for
+the partition `ceg_stream` (28 checks) and for the top `pemba_ceg` (30
+checks, `levels` and `record` included), and the project's own checks all
+passed: flat timing of both levels in all four placed contexts, scan shift
+through every chain and the targets that `signoff` does not measure. That
+build (run r9) reproduced runs r6 (partition) and r8 (top) exactly, so the figures
+below name those runs. The pending list (`signoff/pending`) is empty.
 
 | target | required | measured | from | state |
 |---|---|---|---|---|
