@@ -168,5 +168,7 @@ outline                     size (um)            area (um2)
 ==========================  ===================  ===========
 
 The top's die follows from the partition's: two copies and a 70.2 um spine
-across, two copies, a 4.32 um channel and 2.16 um edges up. After the freeze
+across, two copies, a 4.32 um channel and 2.16 um edges up. Both die areas
+are limits from the freeze on (``die_area_um2`` at most 13,364.2 and
+69,836.6 um2), and an ECO keeps both outlines. After the freeze
 an RTL change needs a reason from a report, a review or a failing test.

@@ -22,8 +22,11 @@ Ports, registers and their access rules are in the interface specification
 grid in *Floorplan and clocking*. This page describes what the design does and how it
 is built. The Python reference model in ``model/`` follows it bit for bit.
 
-The RTL is frozen at commit 49835fc. The outlines at the freeze are given in
-*Floorplan and clocking*, section *Outlines at RTL freeze*.
+The RTL is frozen at commit 49835fc. The outlines at the freeze are limits of
+this specification: a die area of at most 13,364.2 um2 for ``ceg_stream``
+(140.616 by 95.040 um) and at most 69,836.6 um2 for ``pemba_ceg`` (351.432
+by 198.720 um). *Floorplan and clocking*, section *Outlines at RTL freeze*,
+derives them.
 
 Line order
 ==========
