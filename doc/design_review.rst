@@ -3,7 +3,9 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, by working concrete
-cases through it. Each case below failed on the plan as first written. The
+cases through it, and the plan of the PAM4 value mode ECO once more before its
+RTL was written (cases P1 to P6). Each case below failed on the plan as first
+written. The
 fix is in the specification, and the last column names the testbench run
 (``+test=NAME`` of the top-level testbench) or the flow run that covers it.
 
@@ -81,3 +83,33 @@ fix is in the specification, and the last column names the testbench run
      - medium
      - A read of the low word latches the high word, and a clear waits for an update's write back.
      - ``registers``
+   * - P1
+     - PAM4 set and taken at the phase-108 boundary: word 108 carries symbols 528 to 543 of codeword 3 in lanes 0 to 15, and an errored symbol 530 with v = 0x3FF and r[0] = 1 left as 0x2AA although codeword 3 was sent in normal mode. Phases 27, 54 and 81 lost 4, 8 and 12 lanes the same way.
+     - high
+     - ``held_pam4`` keeps the mode of the held beat, and the lanes taken from it use that mode. The specification states the mode per codeword, with the example of phase 108.
+     - ``pam4``
+   * - P2
+     - A write whose boundary word came 9 cycles after ``cfg_valid`` fell inside the stated 8 to 40 cycles, but ``CTRL`` changes 3 cycles after ``cfg_valid`` and the boundary reads it 8 cycles ahead, so the change came one boundary later.
+     - medium
+     - The specification and the interface give the change of ``CTRL`` 3 cycles after ``cfg_valid`` and a window of 11 to 38 cycles to the boundary's first image word.
+     - ``pam4``
+   * - P3
+     - Removing and placing fill again would have counted about 99,000 removed and added cells against a budget of 1,751, and failed the frozen placement check on every filler.
+     - medium
+     - New fillers at an old filler's place and master take its name. Fill is excepted from the frozen placement check with its reason and is not counted among touched instances.
+     - ECO run r10
+   * - P4
+     - With the RTL patch alone, nothing set ``CTRL`` bit 2, so a patch that swapped the two lane masks (0x3C6 with r[0] = 1 giving 0x146 for 0x286) passed the bench.
+     - medium
+     - The ECO carries patches of the reference model and of the testbench with PAM4 runs, a mode change in traffic and the read-back of bit 2.
+     - ``pam4``, model tests
+   * - P5
+     - The ECO sign-off configurations had no ``[frozen]`` table and no target of their own.
+     - low
+     - ``[frozen]`` keeps outline, pins, pin order and placement, and a goal bounds the touched instances at 1,751.
+     - ECO run r10
+   * - P6
+     - ``STATUS.INJECTING`` was described as "the mode is normal", which a testbench writer could read as 0 in PAM4 mode.
+     - low
+     - The register descriptions say "rate-test mode is off" instead.
+     - ``pam4``

@@ -111,10 +111,10 @@ around, and are cleared by the core reset and at every start.
 =============  ===========  ======  ===========  ==========================================
 word           name         access  reset        content
 =============  ===========  ======  ===========  ==========================================
-0x000          CTRL         RW      0            bit 0 ENABLE, bit 1 RATE_TEST
+0x000          CTRL         RW      0            bit 0 ENABLE, bit 1 RATE_TEST, bit 2 PAM4
 0x001          STATUS       RO      0            bit 0 ALIGNED, bit 1 RUNNING, bit 2 INJECTING, bit 3 RATE_ACTIVE
 0x002          CONFIG       RO      see text     bits 1:0 ``stream_id``, bits 6:4 ``CODEWORDS_IN_FLIGHT``
-0x004          CODEWORDS    RO      0            maps sent (normal) or read (rate test)
+0x004          CODEWORDS    RO      0            maps sent, or read in rate-test mode
 0x005          BURSTS       RO      0            bursts placed
 0x006          DROPS        RO      0            bursts dropped for lack of a free span
 0x007          UNDERFLOWS   RO      0            codewords sent error-free for lack of a map
@@ -136,7 +136,7 @@ bit             set while
 ==============  =====================================================================
 ALIGNED         the phase counter has been set by ``line_sync`` since reset
 RUNNING         from the start until a stop is complete
-INJECTING       the injection of the run has begun and the mode is normal
+INJECTING       the injection of the run has begun and rate-test mode is off
 RATE_ACTIVE     the run is in rate-test mode
 ==============  =====================================================================
 
@@ -223,8 +223,10 @@ register transfer and core reset            The transfer ends with ERROR. A writ
 register transfer and fabric reset          The fabric side abandons it and the core side completes it, so
                                             a write that the core side took lands. The next transfer starts
                                             only once the synchronized ``busy`` is low.
-ENABLE or RATE_TEST write and a boundary    Taken at the first codeword boundary between 8 and 40 cycles
-                                            after the write reaches the partition.
+ENABLE, RATE_TEST or PAM4 write and a       Taken at the first codeword boundary whose first image word is
+boundary                                    on ``img_data`` 11 or more cycles after ``cfg_valid`` (11 to
+                                            38 cycles after it). ``CTRL`` itself changes 3 cycles after
+                                            ``cfg_valid``.
 seed write and a running stream             The new seed is used at the next start.
 ==========================================  ================================================================
 

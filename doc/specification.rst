@@ -271,6 +271,50 @@ counted as an underflow, and normal rules apply from the next boundary. When
 it is set during normal operation, the switch happens at a boundary, where no
 map is partly sent.
 
+PAM4 value mode
+---------------
+
+The 800G line carries each pair of bits as one PAM4 symbol, Gray-coded, so
+that a one-level slip of the signal flips exactly one bit of the pair. With
+``PAM4`` = 1 in ``CTRL`` an errored symbol shows that kind of error: its
+10-bit value flips exactly one bit in each PAM4 symbol that it disturbs. The
+10-bit symbol holds five PAM4 symbols, bits ``2k+1:2k`` for ``k`` = 0 to 4,
+with bit ``2k+1`` as the most significant bit of PAM4 symbol ``k``. In an
+image lane these are bits ``10i+2k+1:10i+2k``.
+
+The value is built from the normal-mode value ``v`` of the lane (see `Start
+and injection`_) and bit 0 of the same draw ``r``. Each two-bit group of ``v``
+that is 00, 01 or 10 is kept. A group that is 11 becomes 10 when ``r[0]`` is
+1, and 01 when it is 0. For example, with ``v`` = 0x3C6 (groups 11, 11, 00,
+01, 10 from the top) and ``r[0]`` = 1 the value is 0x286. Every group of the
+result is 00, 01 or 10, and the result is never zero, because a group of
+``v`` that is not 00 stays not 00.
+
+The PAM4 symbols that a value disturbs are therefore those that the
+normal-mode value disturbs, and the mode changes only which bit is flipped.
+Over the 4,096 draws of ``r`` the number of disturbed PAM4 symbols is 1, 2,
+3, 4 or 5 in 64, 360, 1,080, 1,620 and 972 draws, which is the share of a
+uniform nonzero 10-bit value within 4 draws. Over all draws, exactly half of
+the flipped bits are most significant bits. Each of the 242 values with no
+group 11 occurs, from 6 to 66 times in the 4,096 draws.
+
+``PAM4`` is taken at every codeword boundary, like ``ENABLE`` and
+``RATE_TEST``, as it stood eight cycles before the boundary's first image
+word. ``CTRL`` changes three cycles after ``cfg_valid`` at the partition, so a
+write applies from the first boundary whose first image word is on
+``img_data`` 11 or more cycles after ``cfg_valid``, which is 11 to 38 cycles
+after it. Every errored symbol takes the mode of its own codeword. Where a
+boundary falls inside an image word, the lanes before it still belong to the
+codeword before and keep its mode (at phase 108, lanes 0 to 15 carry symbols
+528 to 543 of codeword 3 and lanes 16 to 19 the first symbols of codeword 4).
+A change takes effect only at a boundary, so clearing and setting ``PAM4``
+again between two boundaries has no effect. It changes no map, count,
+histogram bin or counter, only the values of errored symbols. The image is
+zero in rate-test mode, so ``PAM4`` has no visible effect there. With
+``PAM4`` = 0 every value is the normal-mode value, bit for bit as in the
+design at the RTL freeze, which had no ``PAM4`` bit and read bit 2 of
+``CTRL`` as 0.
+
 Realignment
 -----------
 
