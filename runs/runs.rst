@@ -18,4 +18,5 @@ r6     ceg_stream  sign-off (PASS)  +45.2    0       +4.6 FF   0           0    
 r7     pemba_ceg   sign-off (PASS)  +112.9   0       +6.6 FF   0           0      spine 16,199 cells, 19.1%
 r8     pemba_ceg   sign-off (PASS)  +88.7    0       +10.5 FF  0           0      spine 16,693 cells, 19.3%
 r9     both        make signoff     +45.2    0       +4.6 FF   0           0      as r6 and r8 (PASS)
+r10    both        sign-off (PASS)  +45.2    0       +4.6 FF   0           0      as r6 and r8, outline limits
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================
