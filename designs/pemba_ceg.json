@@ -78,7 +78,11 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=sync",
-      "+test=rate_switch"
+      "+test=rate_switch",
+      "+test=edges"
+    ],
+    "defines": [
+      "HISTOGRAM_PRESET"
     ]
   },
   "spec": "doc/specification.rst",

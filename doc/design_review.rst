@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed twice against the requirements, by working concrete
 cases through it, and the plan of the PAM4 value mode ECO once more before its
-RTL was written (cases P1 to P6). Each case below failed on the plan as first
-written. The
+RTL was written (cases P1 to P6). Cases F1 to F5 were found later in what
+had been built and recorded at the freeze. Each case below failed on the plan
+or the record as first written. The
 fix is in the specification, and the last column names the testbench run
 (``+test=NAME`` of the top-level testbench) or the flow run that covers it.
 
@@ -113,3 +114,28 @@ fix is in the specification, and the last column names the testbench run
      - low
      - The register descriptions say "rate-test mode is off" instead.
      - ``pam4``
+   * - F1
+     - Mutant 102 of the partition run (the flush after a stop lasting one cycle instead of four) passed the whole bench: ``RUNNING`` fell three cycles early and ``RUN_CYCLES`` read three less. Three top survivors were called equivalent by argument alone.
+     - low
+     - The specification gives the flush four cycles and the value of ``RUN_CYCLES`` after a stop. Every survivor was simulated with the whole bench on its mutated design, with the readings in the verification notes.
+     - ``maps``, ``dense``
+   * - F2
+     - The histogram's high word was only ever read as zero, so a latch that follows its bin's update (a torn LO/HI pair) or a clear not held behind the write back passed the bench.
+     - medium
+     - The bench presets a bin just below a carry through the 64x64 macro's model and sweeps reads and clears across the carry, on the RTL and both netlists.
+     - ``edges``
+   * - F3
+     - A start decided in the cycle of ``line_sync`` itself and a realignment within five cycles of a codeword boundary, where fault C1 lived, were not exercised at the top level.
+     - medium
+     - Sweeps of the ``ENABLE`` write across the deciding cycle on both rows and of ``tx_in_sync`` to all 54 phases within five cycles of a boundary, checked against the reference.
+     - ``edges``
+   * - F4
+     - The partition's worst setup path in run r6 starts at ``stream_id[1]``, a strap that the top ties, so +45.2 ps said nothing about the logic inside.
+     - low
+     - Run records give the worst path of each class from the sign-off run's own endpoint slacks (register to register +56.9 ps).
+     - run r10, ``scripts/timing_classes.py``
+   * - F5
+     - The requirements estimate about 25,000 cells a partition, 12,000 in the spine and 110,000 in all, against 31,341, 10,323 and 135,687 at synthesis, and no table showed it.
+     - low
+     - The README's target table gives the estimate, the synthesized and the routed counts with the reason.
+     - README

@@ -252,6 +252,14 @@ like any other.
 again before a boundary has no effect. The boundary at which a stop takes
 effect lies between 8 and 40 cycles after the write reaches the partition.
 
+The stop flushes the engine for four cycles, and ``RUNNING`` and
+``RUN_CYCLES`` count those cycles too. Once ``RUNNING`` has fallen,
+``RUN_CYCLES`` holds ``W + 4``, where ``W`` is the number of image words from
+the start block's phase-0 word up to the stop boundary's first image word,
+that word excluded. For example, a stream whose stop takes effect at the
+phase-0 boundary of the third block after its start block, where its
+eleventh injected codeword would have begun, reads 3 * 136 + 4 = 412.
+
 Rate test
 ---------
 

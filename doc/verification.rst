@@ -22,8 +22,9 @@ so it can follow a run past the 48 maps of a case.
 Runs
 ====
 
-Each run is one ``+test=NAME`` of the testbench. All ten take about 15 s
-together in Verilator.
+Each run is one ``+test=NAME`` of the testbench. In signoff's bench check of
+the testbench with ``edges`` added, all eleven took 8.8 s together in
+Verilator, 1.3 s of it in ``edges``, which simulates 71 us.
 
 ==============  ==================================================================
 run             what it checks
@@ -33,9 +34,11 @@ workload        Worst-case codewords (16 bursts of 32) in rate-test mode for ove
                 gives the activity for power. Prints ``FIGURE codeword_cycles``.
 maps            The ``mixed`` case on four streams, every injected codeword bit
                 for bit, errored symbols 0 and 543 on each stream at their exact
-                line positions, the histogram against the reference, counters.
+                line positions, the histogram against the reference, counters,
+                and ``RUN_CYCLES`` after the stop exactly.
 dense           Drops and wraps bit for bit, bin 63 counted on every codeword,
-                BURSTS and DROPS against 16 bursts a codeword.
+                BURSTS and DROPS against 16 bursts a codeword, ``RUN_CYCLES``
+                after the stop.
 zero_seed       Every seed zero, so every generator runs from its constant, and
                 a ``SEED_LO`` write alone changes nothing.
 registers       First and last word of every window, codes 5 to 7, unused words,
@@ -60,7 +63,127 @@ rate_switch     Leaving rate-test mode in a run (discard, underflow, later maps
                 no codeword of the old tables is sent, and 2,060 one-burst
                 codewords counted into one histogram bin with the engine's lead
                 over the line checked at the stop.
+edges           The start decision in the cycle of ``line_sync``, a realignment
+                to every phase within five cycles of a codeword boundary, and the
+                histogram's high word read and cleared across a carry out of bit
+                31, each swept over the cycles around the event (see `Edge
+                sweeps`_).
 ==============  ==================================================================
+
+Edge sweeps
+===========
+
+Three cases in ``edges`` depend on the cycle in which two events meet. The
+bench cannot see inside the design, so it moves the AHB address phase, or
+``tx_in_sync``, one ``clk`` cycle at a time and checks every outcome. The
+clocks are asynchronous, so the cycles in which a transfer can start depend on
+their phase, and each AHB sweep goes on until every offset of its window has
+been tried.
+
+A transfer reaches the partition a fixed number of clock edges after it
+starts, so its arrival moves by one cycle for every ``clk`` period that its
+start moves. An offset counted in whole cycles can still skip an arrival
+cycle, because two starts one offset apart can be almost two periods apart.
+Each AHB sweep therefore also fills every half period of start time from
+three periods before to two after the point where its outcome changes. That
+puts an arrival in each cycle from two before to two after the deciding one,
+whatever the latency of the bridge. A sweep fails if it leaves an offset or a
+half period untried, or if it never sees both outcomes.
+
+Start decision
+--------------
+
+Each stream in turn gets an ``ENABLE`` write that starts 40 to 0 cycles before
+a phase-0 word on ``tx_in_data``, and the south row (streams 0 and 2) and the
+north row (1 and 3) are swept separately. ``STATUS`` is read 8 cycles after
+that word. With ``RUNNING`` set, the stream must have started with that block,
+and otherwise it must start with the next one. The image is then scored bit
+for bit from that start against the golden maps until the first map has been
+sent, the stream is stopped and ``CODEWORDS`` is checked. The checks from the
+interface (*pemba-ceg interface*, section Start timing at the top) are these:
+
+* A write that completes 4 or more cycles before the phase-0 word starts that
+  block.
+* A write that completes 19 or more cycles after it starts the next block.
+  This is the interface's 17 cycles plus two, because the bench sees the
+  completion on the falling ``hclk`` edge after it.
+* Within a row, a write that starts later never starts an earlier block.
+
+Realignment
+-----------
+
+With all four streams injecting the ``mixed`` case, ``tx_in_sync`` is moved
+to each of the 54 phases within five cycles of a codeword boundary: 131 to 135,
+1 to 5, 22 to 32, 49 to 59, 76 to 86 and 103 to 113. Each move comes after the
+first codeword of the previous phase has been sent whole. The bench cuts the
+codeword that the old phase would send in the first word of the new phase.
+For a move to phase 27, 54, 81 or 108 that is the codeword whose last symbols
+share that word with the start of the next one, which never starts, and the
+next boundary takes the map after the cut one. The masked images must be zero
+and every codeword after the realignment must match the reference.
+``SYNC_MOVED`` is read after every move, and ``DISCARDS`` and ``REALIGNS`` of
+one stream in turn. At the stop every stream's counters are checked, with 54
+discards and 54 realignments, and the histogram of stream 3 bin by bin.
+
+Histogram high word
+-------------------
+
+No run can count to 2^32, so the bins are preset through the macro model.
+When the testbench is built with ``HISTOGRAM_PRESET``, which both design
+files set for it, ``fakeregfile_64x64`` writes a value from the testbench's
+package into one word of every copy. Other simulations, such as
+``scripts/xcheck.sh``, build the plain model.
+
+Stream 0 runs the ``mixed`` case. In each trial the bench picks a coming
+codeword whose bin no other codeword uses, from two codewords before the
+preset to six after that one, so that the preset never meets an update. It
+presets the bin to a new high word over a low word of 0xFFFFFFFF and lets the
+codeword's update carry it out of bit 31. Offsets are counted from the first word of that
+codeword on ``tx_in_data``.
+
+* Reads: ``HIST_LO`` and then ``HIST_HI`` start 24 cycles before to 4 cycles
+  after the boundary. ``HIST_HI`` is read from the same bin, or at odd offsets
+  from the bin 32 away, since any ``HIST_HI`` returns the latch. The pair must
+  be the count before or after the update, and once the update is over the
+  bin must read exactly the carried count.
+* Clears: a write to ``HIST_LO`` or ``HIST_HI`` of the bin starts at the same
+  offsets. The bin must then read 0, or 1 where the clear came before the
+  update.
+
+The specification gives no cycle for the update, so we placed this window
+around it from a first sweep of -48 to +24 cycles.
+
+Results
+-------
+
+The RTL gave these outcomes in signoff's bench check, and both gate-level
+netlists gave the same in signoff's gate-level check.
+
+==================  ==========================================================
+sweep               outcome
+==================  ==========================================================
+start, south row    Writes starting up to 15 cycles before the phase-0 word
+                    start that block, and from 13 before the next, with the
+                    change between 12.849 and 12.505 ns before it (50 writes).
+start, north row    The same one cycle earlier: between 13.697 and 13.325 ns
+                    before the phase-0 word (50 writes).
+realignment         All 54 phases as the reference.
+high word reads     Before the update up to 11 cycles before the boundary and
+                    after it from 10 before, with the change between 10.163 and
+                    9.782 ns before the boundary (36 trials). No torn pair.
+high word clears    1 up to 11 cycles before the boundary and 0 from 10 before,
+                    with the change between 10.191 and 9.683 ns (40 trials).
+==================  ==========================================================
+
+In scratch copies, each new check failed on a bad input: the model built
+without ``HISTOGRAM_PRESET``, a preset with a wrong high word, an expected
+start bound, start order or counter value changed, the realignment's next
+map moved by one, and sweeps narrowed or cut short so that they no longer
+cross their change or fill their half periods. Two faults put into a copy of
+the histogram control were caught as well: a latch that follows the update of
+its bin (a torn pair at every offset from -24 to -12), and a clear that does
+not wait for the update's write back (the carried count left in the bin at
+offsets -11 to -8).
 
 Own checks
 ==========
@@ -87,64 +210,188 @@ Own checks
 Mutants
 =======
 
-In the top-level run r5 (commit 49835fc's RTL), signoff's mutant check caught
-26 of 30 mutants drawn over all modules and 16 of 20 in control logic. The
-survivors, and what we found about each:
+Signoff's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and a level passes when the bench catches 26 and 14 of them.
+The numbers in this section come from the partition and top sign-off runs
+that were the recording runs of the freeze under the current limits, with
+their results in ``build/signoff/ceg_stream`` and ``build/signoff/pemba_ceg``.
+Both ran the RTL of commit 49835fc. The partition run draws over the
+partition's modules and simulates each mutant in ``u_stream0`` of the
+top-level testbench, and the top run draws over the modules of both levels.
 
-========  ===================================================  ==============================================
-mutant    change                                               reading
-========  ===================================================  ==============================================
-16        ``group_found[0]`` stuck at 0 in the ``later``       Bit 0 of the mask is always 0 there, since the
-          mask of ``ceg_place_pick``                           shift is at least one, so no input shows it.
-22        ``SE`` inverted on a counter clock gate of           The gate stays open, and the counters keep
-          ``ceg_regs``                                         their own enable, so only power changes.
-25        the reset term of a value generator's ``load``       ``prng_load`` is high whenever the stream is
-                                                               idle, which includes reset, so the term is
-                                                               redundant.
-29        histogram write data bit 11 stuck at 0               Now caught by the long one-burst step of
-                                                               ``+test=rate_switch``, which counts 2,060
-                                                               codewords into one bin and reads it back.
-91        an inversion in the histogram's operation register   Equivalent. The register flips in every
-                                                               cycle it is not loaded, and it is read
-                                                               exactly two cycles after a load, with no load
-                                                               in between, so the two flips cancel.
-93        a bit of the FIFO reserve pointer's reset value      Now caught by the same step: the FIFO holds 5
-                                                               maps instead of 7, and ``BURSTS`` at the stop
-                                                               is 11 ahead of ``CODEWORDS`` instead of 13.
-101       the zeroing of ``hist_rdata`` on a clear             Equivalent. ``ceg_regs`` answers every write
-                                                               with zero read data, and every histogram read
-                                                               loads ``hist_rdata`` again before its answer.
-106       the writer's count register loads every cycle        Equivalent. The output stage takes the count
-                                                               only from the first beat of a map, which is
-                                                               loaded when the map is taken.
-========  ===================================================  ==============================================
+==========  ===========  =============  ==========
+run         all modules  control logic  verdict
+==========  ===========  =============  ==========
+ceg_stream  27 of 30     19 of 20       pass
+pemba_ceg   27 of 30     17 of 20       pass
+==========  ===========  =============  ==========
 
-The two new checks were run on the mutated netlist of run r5 with each
-mutant selected, where they failed, and on the RTL, where the bench passed.
-The full mutant check has not been run again since. The test for 93 rests on
-how far the ring runs ahead, which follows from the ring's description
-(every slot holds a drawn burst while it waits). A looser reading of that
-description guarantees only about ten maps ahead, which the mutant also
-meets.
+Signoff's proof step replaced no mutant in either run. Mutants 29 (histogram
+write data bit 11) and 93 (a reset bit of the FIFO reserve pointer), which
+survived the earlier top-level run r5, are now caught by the long one-burst
+step of ``+test=rate_switch``. The check that catches 93 rests on how far the
+ring runs ahead, which follows from the ring's description (every slot holds
+a drawn burst while it waits). A looser reading of that description
+guarantees only about ten maps ahead, which the mutant also meets.
 
-The partition's own run (run r3, which draws over the partition's modules
-alone) also passed, with these survivors: bit 60 of the histogram's 64-bit
-increment (a long counter), the histogram macro's write clock inverted, the
-FIFO's write enable stuck at 1, and an inverted test of the output stage's
-flush counter. By our reading, not yet tested, a write on the falling edge
-looks the same in a simulation without delays, and the FIFO's extra writes
-land at a pointer that the next real write overwrites. The flush counter
-survivor has not been analysed.
+We simulated every survivor again with the whole testbench, all ten runs
+that the design file lists, on the mutated netlist of its run with that
+mutant selected (``+signoff_mutant=N``). These runs used the bench that each sign-off run had
+built in its mutants folder, with the arguments of its ``.cmd`` files. The top
+run's bench was built from a working version of the testbench that has since
+changed, so we also rebuilt the top's mutated design with the committed
+testbench (commit 514c37c) and ran its six survivors again. Every run passed
+on every survivor, in both builds. As a control, every run passed with no
+mutant selected, and mutant 0 of each run, which the check caught, failed all
+ten runs of the partition's bench and four of the top's (``workload``,
+``dense``, ``both_resets`` and ``rate_switch``).
+
+To back the readings of 16, 21, 22 and 106 we also ran the ten runs on the
+RTL with monitors added to a copy of the testbench. They reach inside the
+design, so they cannot be part of the bench. Over the four streams they saw
+at most 119 words in a FIFO, no FIFO read of a word whose last write would
+have been an idle-cycle write, no cycle in which a histogram macro is both
+read and written, no burst in the search stage with a start group above 16,
+and 10,874 histogram updates, each taken from the first beat of its map.
+
+Survivors of the partition run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 53 15
+
+   * - mutant
+     - change
+     - reading
+     - evidence
+   * - 9
+     - The byte-carry term of bit 60 of the histogram increment inverted
+       (``g_increment[60].bytes_below``).
+     - Not equivalent, but out of reach. Bit 60 first comes out wrong when a
+       bin that holds 0x0F00_0000_0000_0000 is incremented, which takes about
+       1.1e18 updates, more than a century even at one update every four
+       cycles. Software can clear a bin but never preset it. The bench's
+       preset of ``edges`` reaches the term, and in a scratch copy of the
+       histogram control with this change ``edges`` fails.
+     - All ten runs of the bench at the time pass. Not yet confirmed by a
+       mutant check with ``edges``.
+   * - 21
+     - The histogram macro's write clock inverted.
+     - Equivalent in a simulation without delays. Each write lands half a
+       cycle early with the same address and data. The histogram control
+       runs one operation at a time and never reads and writes the macro in
+       the same cycle, so no read sees the difference.
+     - All ten runs pass. Monitors: no cycle with both enables.
+   * - 22
+     - The FIFO macro's write enable stuck at 1.
+     - Equivalent. While the writer is idle, the macro also writes the
+       writer's current output word at the write pointer, and the next real
+       write lands there before that word counts as written. The extra write
+       would hit an unread word only with 128 words in the FIFO. Before
+       injection the FIFO stops at 7 maps (119 words), since an eighth does
+       not fit, and during injection the output stage reads 5 words in every
+       8 cycles while the writer fills the 17 words that it has reserved.
+     - All ten runs pass. Monitors: at most 119 words, no overwritten word
+       read.
+   * - 102
+     - The test ``flush_count == 2'd0`` in the output stage inverted, so the
+       flush after a stop lasts one cycle instead of four.
+     - Not equivalent. The first flush cycle already empties the draw
+       queues, the ring, the writer and the FIFO, and the engine is stopped
+       from the stop boundary on, so nothing stale is sent after a restart.
+       What changes is that ``RUNNING`` falls three cycles sooner,
+       ``RUN_CYCLES`` stops three counts lower, and a realigning
+       ``line_sync`` in those three cycles can start the stream if
+       ``ENABLE`` has been set again. The specification gave the stop no
+       length, so no check could tell the two apart. It now gives the flush
+       four cycles and the value of ``RUN_CYCLES`` after a stop (*pemba-ceg
+       codeword error generator*, section Stop), which ``maps`` and ``dense``
+       check exactly.
+     - All ten runs of the bench at the time pass. With the new check, both
+       runs fail on a copy of the RTL with the test inverted (stream 0 reads
+       1279 where 1282 is expected).
+
+Survivors of the top run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 53 15
+
+   * - mutant
+     - change
+     - reading
+     - evidence
+   * - 16
+     - ``group_found[0]`` stuck at 0 in the ``later`` mask of
+       ``ceg_place_pick`` (stream 0).
+     - Equivalent. The mask is shifted left by ``start_group + 1``, and
+       ``start_group`` is at most 16 because burst starts run from 0 to 543,
+       so bit 0 of the mask is always 0.
+     - All ten runs pass. Monitors: no start group above 16.
+   * - 22
+     - ``SE`` inverted on the clock gate of counter 0 (``CODEWORDS``) in
+       ``ceg_regs`` (stream 0).
+     - Equivalent. The gate stays open, so the counter is clocked in every
+       cycle. Without an event it reloads its own value, and its
+       ``low_full`` flag reloads the same value, since the flag always equals
+       a full low half.
+     - All ten runs pass.
+   * - 25
+     - The reset term of G0's load stuck at 0 (stream 2).
+     - Equivalent for any core reset of two or more cycles. In the first
+       reset cycle G0 may step instead of loading. From the second on,
+       ``prng_load`` is high because the output stage is reset, and G0 loads
+       its reset seed. The core reset lasts at least 16 cycles, and the image
+       is zero during it.
+     - All ten runs pass.
+   * - 91
+     - The next value of the histogram's ``operation_update`` register
+       inverted, loaded or held (stream 3).
+     - Equivalent. The register takes the inverse at its load and flips back
+       in the next cycle. It is used only while ``read_returned`` is high,
+       two cycles after the load, and no load can come in between, because
+       the unit is busy.
+     - All ten runs pass.
+   * - 101
+     - The zeroing of ``hist_rdata`` on a bin clear removed (stream 0).
+     - Equivalent at the ports. ``ceg_regs`` answers every write with zero
+       read data, whatever ``hist_rdata`` holds, and every histogram read
+       loads ``hist_rdata`` in the cycle of its answer.
+     - All ten runs pass.
+   * - 106
+     - The writer's count register loaded in every cycle in which the map
+       buffer is clocked (stream 0).
+     - Equivalent at the ports. Only the count field of beats 1 to 16 in the
+       FIFO changes. The output stage takes a map's count for the histogram
+       from its first beat only, which is written in the cycle after the
+       take, with the count loaded at the take.
+     - All ten runs pass. Monitors: every update from a first beat.
+
+After this analysis, two checks were added that reach survivors of the
+partition run: the exact ``RUN_CYCLES`` after a stop (102) and the histogram
+preset of ``edges`` (9). The others are equivalent at the ports. Equivalent
+here means the reading above with the whole bench passing on the mutant. No
+survivor was proved formally.
 
 Known weaknesses
 ================
 
-* The histogram's high half is only ever read as zero, because no run comes
-  near 2^32 codewords, so the latch is tested only in that form.
-* The bench starts each stream away from the ambiguous window around a
-  phase-0 word, so the start decision in the cycle of ``line_sync`` itself is
-  not exercised at the top level.
-* A realignment is moved only to phases at least five cycles from a
-  codeword boundary.
+* The high word is tested across one carry out of bit 31 at a time, from a
+  preset that the macro model takes rather than from counting, in stream 0
+  only. A bin updated by codewords close together is never preset, the
+  increment within the high word sees only the trials' pseudo-random high
+  words, and the wrap of a full 64-bit bin is not tested.
+* The cycle in which a transfer reaches the partition is not visible at the
+  top. That the edge sweeps put an arrival in every cycle around the decision
+  rests on a bridge whose latency in clock edges does not depend on the
+  phase of the clocks.
+* The start decision is swept with ``RATE_TEST`` and ``PAM4`` clear, on a
+  locked line, and the stop and mode-change boundaries are still checked only
+  within their 8 to 40 cycle windows.
+* Realignments are swept in normal injection, one at a time. A move in the
+  start block or in rate-test mode, and a second move before the first has
+  taken effect, are not tested. Which codeword the cut takes at a word shared
+  by two codewords is the bench's reading of "a codeword being sent", and the
+  RTL agrees with it at all 54 phases.
 * The three-slot ring is run only by ``scripts/check_slots.sh``, not by
   signoff, because the bench may not override parameters.
