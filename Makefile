@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/ceg_stream.mk
 -include flow/pemba_ceg.mk
+include flow/eco.mk
 
 .PHONY: ci model-test cases bench bench-stream mutants xcheck slots
 
@@ -31,6 +32,26 @@ xcheck:
 slots:
 	scripts/check_slots.sh
 
+# PAM4 value mode ECO: a copy of the frozen sources with the patches of eco/ applied
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl models model tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch || exit 1; \
+	done
+
+# the ECO copy's model tests and testbench
+.PHONY: bench-eco
+bench-eco: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
+	signoff run signoff/pemba_ceg_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pemba_ceg_eco.bench
+
 # what CI runs on every landing
 ci:
 	scripts/ci.sh
@@ -40,17 +61,18 @@ CHECKS_STREAM_ODB ?= $(STREAM_RESULTS)/6_final.odb
 CHECKS_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
 CHECKS_STREAM_SIGNOFF ?= build/signoff/ceg_stream
 CHECKS_TOP_SIGNOFF ?= build/signoff/pemba_ceg
+CHECKS_DIR ?= build/checks
 
 .PHONY: scan-shift-stream scan-shift-top flat-timing flat-timing-early targets
 
 scan-shift-stream:
-	SCAN_SHIFT_DIR=build/checks/scan_shift_partition scripts/scan_shift.sh $(CHECKS_STREAM_ODB)
+	SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_partition scripts/scan_shift.sh $(CHECKS_STREAM_ODB)
 
 scan-shift-top:
-	SCAN_SHIFT_DIR=build/checks/scan_shift_top scripts/scan_shift.sh $(CHECKS_TOP_ODB) $(CHECKS_STREAM_ODB)
+	SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_top scripts/scan_shift.sh $(CHECKS_TOP_ODB) $(CHECKS_STREAM_ODB)
 
 flat-timing:
-	FLAT_DIR=build/checks/flat_timing scripts/flat_timing.sh $(CHECKS_TOP_SIGNOFF)/layout/final.v \
+	FLAT_DIR=$(CHECKS_DIR)/flat_timing scripts/flat_timing.sh $(CHECKS_TOP_SIGNOFF)/layout/final.v \
 		$(CHECKS_STREAM_SIGNOFF)/layout/final.v $(CHECKS_TOP_SIGNOFF)/parasitics $(CHECKS_STREAM_SIGNOFF)/parasitics
 
 flat-timing-early:
@@ -59,25 +81,40 @@ flat-timing-early:
 targets:
 	scripts/check_targets.py --top $(CHECKS_TOP_ODB) --partition $(CHECKS_STREAM_ODB)
 
-# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+# Hand-off views of both levels, for the released design (the PAM4 ECO) and for the freeze beside
+# it: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order, with checksums.
 HANDOFF = build/handoff
+ECO_TOP_HANDOFF = $(ECO_TOP_BUILD)/handoff
 
-.PHONY: handoff signoff signoff-levels signoff-checks
+.PHONY: handoff handoff-freeze handoff-release signoff signoff-levels signoff-checks
+.PHONY: signoff-eco-levels signoff-eco-checks eco-touched
 
-handoff: pemba_ceg-handoff $(TOP_BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)/ceg_stream $(HANDOFF)/pemba_ceg
-	cp $(STREAM_VIEWS)/ceg_stream.lef $(STREAM_VIEWS)/ceg_stream_ss.lib $(STREAM_VIEWS)/ceg_stream_tt.lib \
-		$(STREAM_VIEWS)/ceg_stream_ff.lib $(STREAM_VIEWS)/ceg_stream.v $(STREAM_VIEWS)/ceg_stream.spef \
-		$(STREAM_VIEWS)/ceg_stream.sdc $(HANDOFF)/ceg_stream/
-	cp $(STREAM_RESULTS)/6_final.gds $(HANDOFF)/ceg_stream/ceg_stream.gds
-	cp $(TOP_HANDOFF)/pemba_ceg.lef $(TOP_HANDOFF)/pemba_ceg_ss.lib $(TOP_HANDOFF)/pemba_ceg_tt.lib \
-		$(TOP_HANDOFF)/pemba_ceg_ff.lib $(TOP_HANDOFF)/pemba_ceg.v $(TOP_HANDOFF)/pemba_ceg.spef \
-		$(TOP_HANDOFF)/pemba_ceg.sdc $(HANDOFF)/pemba_ceg/
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/pemba_ceg/pemba_ceg.gds
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+# $(call handoff_views,FOLDER,STREAM_VIEWS,STREAM_RESULTS,TOP_HANDOFF,TOP_BUILD)
+define handoff_views
+	rm -rf $(1) && mkdir -p $(1)/ceg_stream $(1)/pemba_ceg
+	cp $(2)/ceg_stream.lef $(2)/ceg_stream_ss.lib $(2)/ceg_stream_tt.lib $(2)/ceg_stream_ff.lib \
+		$(2)/ceg_stream.v $(2)/ceg_stream.spef $(2)/ceg_stream.sdc $(1)/ceg_stream/
+	cp $(3)/6_final.gds $(1)/ceg_stream/ceg_stream.gds
+	openroad -python -exit scripts/pin_order.py $(3)/6_final.odb $(1)/ceg_stream/ceg_stream_pins.txt
+	cp $(4)/pemba_ceg.lef $(4)/pemba_ceg_ss.lib $(4)/pemba_ceg_tt.lib $(4)/pemba_ceg_ff.lib \
+		$(4)/pemba_ceg.v $(4)/pemba_ceg.spef $(4)/pemba_ceg.sdc $(1)/pemba_ceg/
+	cp $(5)/6_final.gds $(1)/pemba_ceg/pemba_ceg.gds
+	openroad -python -exit scripts/pin_order.py $(5)/6_final.odb $(1)/pemba_ceg/pemba_ceg_pins.txt
+	cd $(1) && sha256sum */* > SHA256SUMS
+endef
 
-# Every level from a clean checkout to GDS, then sign-off of both levels and the own checks. The
-# partition's stages from the tree on rerun whatever their dates, so this always rebuilds it.
+handoff-freeze: pemba_ceg-handoff $(TOP_BUILD)/6_final.gds
+	$(call handoff_views,$(HANDOFF)/freeze,$(STREAM_VIEWS),$(STREAM_RESULTS),$(TOP_HANDOFF),$(TOP_BUILD))
+
+handoff-release:
+	$(call handoff_views,$(HANDOFF)/release,$(ECO_STREAM_BUILD)/views,$(ECO_STREAM_RESULTS),$(ECO_TOP_HANDOFF),$(ECO_TOP_BUILD))
+
+handoff: handoff-freeze handoff-release
+
+# Every level from a clean checkout to GDS, the freeze and then its ECO, sign-off of all four
+# configurations and the own checks. The partition's stages from the tree on rerun whatever their
+# dates, so this always rebuilds it. The frozen top and the partition's ECO both start from the
+# frozen partition and run side by side.
 signoff:
 	$(MAKE) ceg_stream-synth ceg_stream-floorplan ceg_stream-place ceg_stream-report ceg_stream-check
 	$(MAKE) ceg_stream-cts
@@ -85,13 +122,36 @@ signoff:
 	$(MAKE) ceg_stream-route
 	$(MAKE) ceg_stream-final ceg_stream-final-report ceg_stream-final-image ceg_stream-check-final
 	$(MAKE) ceg_stream-views
-	$(MAKE) pemba_ceg-final handoff
+	$(MAKE) -j 2 signoff-top-freeze ceg_stream_eco
+	$(MAKE) pemba_ceg_eco
+	$(MAKE) handoff
 	$(MAKE) signoff-levels
-	$(MAKE) -k signoff-checks
+	$(MAKE) signoff-eco-levels
+	$(MAKE) -k signoff-checks signoff-eco-checks
+
+.PHONY: signoff-top-freeze
+signoff-top-freeze:
+	$(MAKE) pemba_ceg-final pemba_ceg-handoff
 
 # The top's levels check reads the partition's run, so the partition goes first.
 signoff-levels:
 	signoff run signoff/ceg_stream.toml -j $(SIGNOFF_CORES) --out $(CHECKS_STREAM_SIGNOFF)
 	signoff run signoff/pemba_ceg.toml -j $(SIGNOFF_CORES) --out $(CHECKS_TOP_SIGNOFF)
 
+signoff-eco-levels:
+	signoff run signoff/ceg_stream_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/ceg_stream_eco
+	signoff run signoff/pemba_ceg_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/pemba_ceg_eco
+
 signoff-checks: scan-shift-stream scan-shift-top flat-timing targets
+
+# the own checks on the ECO databases, the four-state check on the ECO RTL and the count of
+# touched instances
+signoff-eco-checks: eco-touched
+	$(MAKE) CHECKS_STREAM_ODB=$(ECO_STREAM_RESULTS)/6_final.odb CHECKS_TOP_ODB=$(ECO_TOP_BUILD)/6_final.odb \
+		CHECKS_STREAM_SIGNOFF=build/signoff/ceg_stream_eco CHECKS_TOP_SIGNOFF=build/signoff/pemba_ceg_eco \
+		CHECKS_DIR=build/checks/eco signoff-checks
+	XCHECK_DIR=build/checks/eco/xcheck XCHECK_RTL=$(ECO_SRC)/rtl scripts/xcheck.sh
+
+eco-touched:
+	openroad -python -exit scripts/eco_touched.py $(STREAM_RESULTS)/6_final.odb $(ECO_STREAM_RESULTS)/6_final.odb \
+		--signoff build/signoff/ceg_stream_eco/report.json

@@ -8,6 +8,7 @@ steps=(
     bench
     mutants
     bench-stream
+    bench-eco
     xcheck
     slots
     ceg_stream-synth

@@ -1,5 +1,6 @@
 #!/bin/bash
 # Four-state X check of pemba_ceg after reset, in Icarus Verilog. Exits non-zero on any X, a compile error or a missing tool.
+# XCHECK_RTL names another RTL folder, such as the ECO copy.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,7 +19,7 @@ command -v vvp > /dev/null || result "FAIL, vvp not found" 2
 mkdir -p "$work" || result "FAIL, cannot create $work" 2
 
 # the clock gate cell that the RTL instantiates comes from the ASAP7 sequential library
-iverilog -g2012 -s xcheck_tb -o "$work/xcheck.vvp" "$bench" "$root"/rtl/*.sv "$root"/models/*.sv "$cells" \
+iverilog -g2012 -s xcheck_tb -o "$work/xcheck.vvp" "$bench" "${XCHECK_RTL:-$root/rtl}"/*.sv "$root"/models/*.sv "$cells" \
     > "$work/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || grep -q "error" "$work/compile.log"; then

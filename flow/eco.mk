@@ -1,0 +1,64 @@
+# PAM4 value mode ECO of both levels, included from the top Makefile
+# The ECO starts from the frozen partition's routed database and keeps its outline, pins and
+# macros. Its own build folder holds the synthesized ECO RTL, the patched database and the views.
+
+ECO_STREAM_BUILD ?= build/ceg_stream_eco
+ECO_STREAM_RESULTS = $(ECO_STREAM_BUILD)/results/asap7/ceg_stream/base
+ECO_STREAM_REPORTS = $(ECO_STREAM_BUILD)/reports/asap7/ceg_stream/base
+ECO_STREAM_LOGS = $(ECO_STREAM_BUILD)/logs/asap7/ceg_stream/base
+ECO_STREAM_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ceg_stream_eco.json)
+
+# the partition's stage targets, on the ECO folder and sources
+ECO_STREAM_MAKE = $(MAKE) --no-print-directory STREAM_BUILD=$(ECO_STREAM_BUILD) STREAM_RTL='$(ECO_STREAM_RTL)'
+
+.PHONY: ceg_stream_eco-synth ceg_stream_eco-patch ceg_stream_eco-final ceg_stream_eco-views ceg_stream_eco
+.PHONY: ceg_stream-eco-run
+
+# The synthesized ECO RTL is what equivalence compares the patched netlist with.
+ceg_stream_eco-synth: eco-src
+	$(ECO_STREAM_MAKE) ceg_stream-synth
+
+# netlist patch, placement of the new cells, incremental route and fill
+ceg_stream_eco-patch:
+	@mkdir -p $(ECO_STREAM_RESULTS)
+	cp $(STREAM_RESULTS)/6_final.odb $(ECO_STREAM_RESULTS)/5_3_eco_start.odb
+	cp $(STREAM_RESULTS)/6_final.sdc $(ECO_STREAM_RESULTS)/5_3_eco_start.sdc
+	cp $(STREAM_RESULTS)/6_final.spef $(ECO_STREAM_RESULTS)/5_3_eco_start.spef
+	$(ECO_STREAM_MAKE) STREAM_CORES=$(STREAM_ROUTE_CORES) ceg_stream-eco-run
+	cp $(ECO_STREAM_RESULTS)/5_3_eco_start.sdc $(ECO_STREAM_RESULTS)/5_route.sdc
+	# the final records read the detailed route's marker counts from the route log
+	cp $(ECO_STREAM_LOGS)/5_eco.log $(ECO_STREAM_LOGS)/5_2_route.log
+
+ceg_stream-eco-run:
+	$(STREAM_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ceg_stream_eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+# final database, GDS, records and picture, as in the frozen flow
+ceg_stream_eco-final:
+	$(ECO_STREAM_MAKE) ceg_stream-final ceg_stream-final-report ceg_stream-final-image ceg_stream-check-final
+
+ceg_stream_eco-views:
+	$(ECO_STREAM_MAKE) ceg_stream-views
+
+ceg_stream_eco: ceg_stream_eco-synth
+	$(MAKE) ceg_stream_eco-patch
+	$(MAKE) ceg_stream_eco-final
+	$(MAKE) ceg_stream_eco-views
+
+# The top keeps its frozen routed database, checked to fit the ECO partition's abstract, and takes
+# the ECO partition's views and GDS for its GDS, reports and hand-off views.
+ECO_TOP_BUILD ?= build/pemba_ceg_eco
+ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO_TOP_BUILD) STREAM_VIEWS=$(ECO_STREAM_BUILD)/views \
+	STREAM_FINAL=$(ECO_STREAM_RESULTS) STREAM_GDS=$(ECO_STREAM_RESULTS)/6_final.gds
+
+.PHONY: pemba_ceg_eco-start pemba_ceg_eco-final pemba_ceg_eco
+
+pemba_ceg_eco-start:
+	python3 scripts/compare_lef.py $(STREAM_VIEWS)/ceg_stream.lef $(ECO_STREAM_BUILD)/views/ceg_stream.lef
+	@mkdir -p $(ECO_TOP_BUILD)/records $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports
+	cp $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(ECO_TOP_BUILD)/
+
+pemba_ceg_eco-final:
+	$(ECO_TOP_MAKE) -o $(ECO_TOP_BUILD)/6_final.odb -o $(ECO_TOP_BUILD)/1_synth.v pemba_ceg-final pemba_ceg-handoff
+
+pemba_ceg_eco: pemba_ceg_eco-start
+	$(MAKE) pemba_ceg_eco-final

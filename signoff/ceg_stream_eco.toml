@@ -1,0 +1,90 @@
+# ceg_stream with the PAM4 value mode ECO
+include = "signoff/ceg_stream.limits.toml"
+design = "designs/ceg_stream_eco.json"
+
+[files]
+synth = "build/ceg_stream_eco/results/asap7/ceg_stream/base/1_2_yosys.v"
+odb = "build/ceg_stream_eco/results/asap7/ceg_stream/base/6_final.odb"
+gds = "build/ceg_stream_eco/results/asap7/ceg_stream/base/6_final.gds"
+
+# The ECO starts from the frozen partition's routed database, and only its new cells were placed.
+[frozen]
+start = "build/ceg_stream/results/asap7/ceg_stream/base/6_final.odb"
+keep = ["ports", "outline", "pins", "pin_order", "placement"]
+
+# the ECO's own target: under 5% of the partition's 35,040 instances touched
+[[goal]]
+figure = "eco_touched_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 1751
+
+# The kit ships no usable model for these macros.
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Port budgets of the partition: the receive feedthrough's two budgets and the channel between
+# stacked copies add up to a period, and the spine ports are registered on both sides with 60% of
+# the period outside.
+[[timing.port]]
+name = "rx_in_data*"
+input_ns = [0.0, 0.540]
+
+[[timing.port]]
+name = "rx_out_data*"
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["flow/ceg_stream/ceg_stream.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ceg_stream/ceg_stream.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops and stitched into four chains in layout"
+
+# Faults of the PAM4 logic, each planted in the ECO copy of the RTL, which the bench must catch.
+[[fault]]
+name = "pam4_masks_swapped"
+build = "make eco-src && sed -i -e 's/~(both & draw\\[0\\])/SWAP/' -e 's/~(both & ~draw\\[0\\])/~(both \\& draw[0])/' -e 's/SWAP/~(both \\& ~draw[0])/' build/eco/src/rtl/ceg_output_stage.sv && grep -q 'value\\[2\\*group\\] & ~(both & ~draw' build/eco/src/rtl/ceg_output_stage.sv"
+fails = "bench"
+
+[[fault]]
+name = "pam4_group_cleared"
+build = "make eco-src && sed -i 's/value\\[2\\*group\\] & ~(both & draw\\[0\\])/value[2*group] \\& ~both/' build/eco/src/rtl/ceg_output_stage.sv && grep -q 'value\\[2\\*group\\] & ~both;' build/eco/src/rtl/ceg_output_stage.sv"
+fails = "bench"
+
+[[fault]]
+name = "pam4_held_lanes_ignored"
+build = "make eco-src && sed -i 's/assign pam4 = lane_held\\[lane\\] ? held_pam4 : pam4_c;/assign pam4 = pam4_c;/' build/eco/src/rtl/ceg_output_stage.sv && grep -q 'assign pam4 = pam4_c;' build/eco/src/rtl/ceg_output_stage.sv"
+fails = "bench"
+
+[[fault]]
+name = "pam4_taken_early"
+build = "make eco-src && sed -i 's/pam4_mode <= pam4_history\\[4\\];/pam4_mode <= pam4_history[0];/' build/eco/src/rtl/ceg_output_stage.sv && grep -q 'pam4_mode <= pam4_history\\[0\\];' build/eco/src/rtl/ceg_output_stage.sv"
+fails = "bench"
+
+[[fault]]
+name = "pam4_read_back_lost"
+build = "make eco-src && sed -i \"s/{29'd0, ctrl_pam4, ctrl_rate_test, ctrl_enable}/{29'd0, 1'b0, ctrl_rate_test, ctrl_enable}/\" build/eco/src/rtl/ceg_regs.sv && grep -q \"{29'd0, 1'b0, ctrl_rate_test\" build/eco/src/rtl/ceg_regs.sv"
+fails = "bench"
