@@ -114,7 +114,7 @@ handoff: handoff-freeze handoff-release
 # Every level from a clean checkout to GDS, the freeze and then its ECO, sign-off of all four
 # configurations and the own checks. The partition's stages from the tree on rerun whatever their
 # dates, so this always rebuilds it. The frozen top and the partition's ECO both start from the
-# frozen partition and run side by side.
+# frozen partition and run side by side, and so do the sign-off of the freeze and of the ECO.
 signoff:
 	$(MAKE) ceg_stream-synth ceg_stream-floorplan ceg_stream-place ceg_stream-report ceg_stream-check
 	$(MAKE) ceg_stream-cts
@@ -125,9 +125,8 @@ signoff:
 	$(MAKE) -j 2 signoff-top-freeze ceg_stream_eco
 	$(MAKE) pemba_ceg_eco
 	$(MAKE) handoff
-	$(MAKE) signoff-levels
-	$(MAKE) signoff-eco-levels
-	$(MAKE) -k signoff-checks signoff-eco-checks
+	$(MAKE) -j 2 signoff-levels signoff-eco-levels
+	$(MAKE) -j 2 -k signoff-checks signoff-eco-checks
 
 .PHONY: signoff-top-freeze
 signoff-top-freeze:
