@@ -97,8 +97,8 @@ fix is in the specification, and the last column names the testbench run
    * - P3
      - Removing and placing fill again would have counted about 99,000 removed and added cells against a budget of 1,751, and failed the frozen placement check on every filler.
      - medium
-     - New fillers at an old filler's place and master take its name. Fill is excepted from the frozen placement check with its reason and is not counted among touched instances.
-     - ECO run r10
+     - New fillers at an old filler's place and master take its name, and fill is not counted among touched instances. The frozen check does not count fill either.
+     - ECO runs r11 and r12
    * - P4
      - With the RTL patch alone, nothing set ``CTRL`` bit 2, so a patch that swapped the two lane masks (0x3C6 with r[0] = 1 giving 0x146 for 0x286) passed the bench.
      - medium
@@ -108,7 +108,7 @@ fix is in the specification, and the last column names the testbench run
      - The ECO sign-off configurations had no ``[frozen]`` table and no target of their own.
      - low
      - ``[frozen]`` keeps outline, pins, pin order and placement, and a goal bounds the touched instances at 1,751.
-     - ECO run r10
+     - ECO runs r11 and r12
    * - P6
      - ``STATUS.INJECTING`` was described as "the mode is normal", which a testbench writer could read as 0 in PAM4 mode.
      - low

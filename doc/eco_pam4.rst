@@ -66,12 +66,18 @@ the routed database directly. Every edit is found by register name.
   register add ``decode_word[0] & ctrl_pam4``. Bit 2 of word 0 was a constant
   0, so no other path changes.
 * **Scan.** The nine new flops are stitched, in order, into the chain just
-  ahead of ``rate_mode``.
+  ahead of ``rate_mode``. Each link from a new flop has two buffers, because
+  the flops stand a few um apart and the shift path missed hold at FF by
+  8 ps at placement without them.
+* **Hold.** The incremental route also moves clock wires. In a first ECO
+  run this took 0.6 ps from the writer's capture of ``map_data`` (4.6 ps
+  became 4.0 ps at FF). Every register endpoint within 7 ps of a hold miss
+  at FF in the frozen database (14, all but one in the writer's map buffer)
+  therefore gets a delay buffer in front of its D pin.
 
-About 480 cells are added, 1.4% of the partition's 35,040 instances (cells
+About 500 cells are added, 1.4% of the partition's 35,040 instances (cells
 without fill, taps and macros). The ECO's own target is at most 1,751
-instances added, removed, resized or moved, under 5%, which leaves room for
-hold buffers and resized drivers.
+instances added, removed, resized or moved, under 5%.
 
 Placement and routing
 =====================
@@ -81,14 +87,20 @@ macros (x 114.6 to 137.1 um, y 32.4 to 58.1 um), inside or beside the area
 whose placement density the floorplan held lower for this ECO. The 32 spare
 gates stand in that area. A spare of the right kind within 12 um takes a
 function before a new cell does, and new cells go next to the register they
-feed. Every unchanged cell is locked for detailed placement, so that only
-new cells move, and placed again afterwards.
+feed. The mode registers and the lane-mode logic go into the reserved area
+west of the FIFO macro. Three groups stand elsewhere because their inputs
+do: ``ctrl_pam4`` and its write logic beside ``ctrl_rate_test``, the
+read-back select beside ``decode_word[0]`` and its OR2 beside
+``local_data[2]``. In the first ECO run the select stood at
+``local_data[2]``, 76 um from ``decode_word[0]``, and the extra wire broke
+the slew limit on that net. Every unchanged cell is locked for detailed
+placement, so that only new cells move, and placed again afterwards.
 
 Fill has to make room, so every filler is removed before placement and
 placed again afterwards. A new filler of the same master at the same place as
 an old one takes the old one's name, so only the fill around the new cells
-changes. Fill has no logic and is not counted among the touched instances,
-and the ``[frozen]`` table excepts it with that reason.
+changes. Fill has no logic, and neither the frozen check nor the project's
+count takes it for a touched instance.
 
 Global and detailed routing run incrementally, with the wires of every net
 whose pins changed destroyed first. The final database, the GDS and the
@@ -114,7 +126,7 @@ Sign-off
 ``signoff/ceg_stream_eco.toml`` and ``signoff/pemba_ceg_eco.toml`` include the
 same limits as the frozen levels. Their ``[frozen]`` tables start from the
 frozen routed databases and keep the outline, the pins, the pin order and
-every placed instance, with the new cells and the fill excepted. A goal
+every placed instance. A goal
 bounds the sum of ``cells_added``, ``cells_removed``, ``cells_resized`` and
 ``cells_moved`` at 1,751. The equivalence check compares the ECO netlist with
 the ECO RTL synthesized by the frozen synthesis script.

@@ -373,8 +373,63 @@ preset of ``edges`` (9). The others are equivalent at the ports. Equivalent
 here means the reading above with the whole bench passing on the mutant. No
 survivor was proved formally.
 
+PAM4 value mode
+===============
+
+The ECO's patches add to the reference model and to the testbench, in the
+copy that ``make eco-src`` builds. The model gains the PAM4 value of a draw
+and the image of a stream with a mode for each codeword, and its tests check
+the example of the specification, all 4,096 draws (no group 11, never zero),
+the distribution figures that the specification states, that normal mode is
+unchanged and that the mode is kept per codeword. ``model/gen_cases.py``
+writes two more golden files in the copy: the PAM4 value of every draw, and
+the first injected line block of each stream of the ``mixed`` case in PAM4
+mode. The ECO bench is the frozen one with the twelfth run, ``pam4``, added.
+
+``pam4`` first checks ``CTRL`` bit 2 alone (reset value, read-back, core
+reset). It compares the first line block of every stream in PAM4 mode with
+the golden images, then clears and sets ``PAM4`` 24 times while injecting.
+It then raises every count-table entry that could draw fewer than three
+bursts to 16, so that every codeword shows its mode, and runs six rounds on
+all four streams. In each round one ``CTRL`` write enters the rate test and
+changes ``PAM4``, a second leaves it and changes ``PAM4`` again, two writes
+change ``PAM4`` alone, and a last one clears ``ENABLE`` and changes ``PAM4``.
+Every codeword must show one mode. No codeword before a rate-test entry or a
+stop may show the mode that the same write asks for, and the first codeword
+after a rate-test exit must show it. Each of these writes starts at least 16
+cycles after the previous transfer, so that it lands a fixed time after its
+start, and for every switch that the bench can locate it records how long
+before the boundary's first image word the write started. Within a row, the
+``ENABLE`` and ``RATE_TEST`` switches and the ``PAM4`` switches must each
+follow one delay, and the two delays must agree (16.30 to 16.52 ns on the
+south row in the bench check of the ECO configuration). Every errored symbol
+in PAM4 mode is checked for a group 11 and for zero, and the counters and
+histograms must equal the model's counts without PAM4.
+
+Five faults of the PAM4 logic are planted by signoff's ``faults`` check of
+the ECO partition (``signoff/ceg_stream_eco.toml``), and the bench catches
+each: the two lane masks swapped, a group 11 cleared to 00, the held-beat
+lanes given the new mode, the mode taken from the first history stage
+instead of the fifth, and the read-back of bit 2 lost. Before the delay
+comparison was added, the early mode passed the bench. A mode taken four
+cycles late fails only on that comparison, because the image is zero after
+a stop or a rate-test entry and error-free at a rate-test exit.
+
+The mutant check of the first ECO partition run (r11) left one survivor in
+the ECO logic: the load enable of ``held_pam4`` stuck at 1 (mutant 92). It is
+equivalent. ``held_pam4`` then follows ``pam4_c`` one cycle behind, and
+``pam4_c`` changes only in a word at a boundary, which always opens a new
+beat, so in every word both versions hold the mode of the word before.
+
 Known weaknesses
 ================
+
+* The ``pam4`` run locates a mode switch only to the bench's view of the
+  AHB transfer. A mode taken at the same boundary as ``ENABLE`` and
+  ``RATE_TEST`` is checked exactly, but the 11-cycle rule itself rests on the
+  delay agreement between the modes, not on a cycle count.
+* A start with ``PAM4`` changed in the same block, and ``PAM4`` with a
+  realignment, are not exercised.
 
 * The high word is tested across one carry out of bit 31 at a time, from a
   preset that the macro model takes rather than from counting, in stream 0
@@ -386,8 +441,8 @@ Known weaknesses
   rests on a bridge whose latency in clock edges does not depend on the
   phase of the clocks.
 * The start decision is swept with ``RATE_TEST`` and ``PAM4`` clear, on a
-  locked line, and the stop and mode-change boundaries are still checked only
-  within their 8 to 40 cycle windows.
+  locked line. Outside the ``pam4`` run, the stop and mode-change boundaries
+  are checked only within their windows.
 * Realignments are swept in normal injection, one at a time. A move in the
   start block or in rate-test mode, and a second move before the first has
   taken effect, are not tested. Which codeword the cut takes at a word shared
