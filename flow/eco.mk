@@ -34,7 +34,8 @@ ceg_stream-eco-run:
 
 # final database, GDS, records and picture, as in the frozen flow
 ceg_stream_eco-final:
-	$(ECO_STREAM_MAKE) ceg_stream-final ceg_stream-final-report ceg_stream-final-image ceg_stream-check-final
+	$(ECO_STREAM_MAKE) ceg_stream-final ceg_stream-final-report ceg_stream-final-image
+	python3 scripts/check_floorplan.py $(ECO_STREAM_RESULTS)/6_final.odb flow/ceg_stream/config.mk --routed --eco
 
 ceg_stream_eco-views:
 	$(ECO_STREAM_MAKE) ceg_stream-views

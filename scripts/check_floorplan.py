@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Hold a placed or routed ceg_stream database and its flow settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py DATABASE.odb flow/ceg_stream/config.mk [--routed]
+Usage: check_floorplan.py DATABASE.odb flow/ceg_stream/config.mk [--routed] [--eco]
+
+--eco holds utilization to the specification's 50% within 2 points, as the targets check does,
+because an ECO adds cells inside an outline that was frozen at 50%.
 """
 
 import os
@@ -14,6 +17,7 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
 
 UTILIZATION = (0.40, 0.50)
+ECO_UTILIZATION = (0.48, 0.52)
 ASPECT = (1.40, 1.60)
 MARGIN = 2.16
 TOP_LAYER = "M6"
@@ -213,7 +217,7 @@ def check_settings(checks, settings, block):
     checks.expect(ASPECT[0] <= aspect <= ASPECT[1], f"core about 1.5 wide to 1 tall", f"{aspect:.3f}")
 
 
-def check_utilization(checks, block):
+def check_utilization(checks, block, bounds):
     core = block.getCoreArea()
     core_area = um(core.dx(), block) * um(core.dy(), block)
     area = 0.0
@@ -223,8 +227,8 @@ def check_utilization(checks, block):
         master = inst.getMaster()
         area += um(master.getWidth(), block) * um(master.getHeight(), block)
     utilization = area / core_area
-    checks.expect(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                  f"utilization {utilization:.1%} within {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%}")
+    checks.expect(bounds[0] <= utilization <= bounds[1],
+                  f"utilization {utilization:.1%} within {bounds[0]:.0%} to {bounds[1]:.0%}")
 
 
 def check_macros(checks, block, settings):
@@ -570,8 +574,9 @@ def check_scan(checks, block, settings):
 
 
 def main():
-    arguments = [argument for argument in sys.argv[1:] if argument != "--routed"]
+    arguments = [argument for argument in sys.argv[1:] if argument not in ("--routed", "--eco")]
     routed = "--routed" in sys.argv[1:]
+    bounds = ECO_UTILIZATION if "--eco" in sys.argv[1:] else UTILIZATION
     if len(arguments) != 2:
         raise SystemExit(__doc__)
     placed, config = arguments
@@ -587,7 +592,7 @@ def main():
 
     checks = Checks()
     check_settings(checks, settings, block)
-    check_utilization(checks, block)
+    check_utilization(checks, block, bounds)
     macros = check_macros(checks, block, settings)
     check_pins(checks, block, macros)
     check_receive_band(checks, block)
