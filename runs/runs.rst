@@ -19,4 +19,6 @@ r7     pemba_ceg   sign-off (PASS)  +112.9   0       +6.6 FF   0           0    
 r8     pemba_ceg   sign-off (PASS)  +88.7    0       +10.5 FF  0           0      spine 16,693 cells, 19.3%
 r9     both        make signoff     +45.2    0       +4.6 FF   0           0      as r6 and r8 (PASS)
 r10    both        sign-off (PASS)  +45.2    0       +4.6 FF   0           0      as r6 and r8, outline limits
+r11    ceg_stream  ECO (FAIL)       +43.7    0       +4.0 FF   0           0      +493 cells, slew and hold
+r12    ceg_stream  ECO (PASS)       +44.1    0       +6.4 FF   0           0      35,547 cells (+507), 50.3%
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================

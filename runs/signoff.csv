@@ -12,6 +12,20 @@ ceg_stream,setup_slack_ns,0.045197
 ceg_stream,synth_cells,31341
 ceg_stream,timed_endpoints,31790
 ceg_stream,wire_length_um,302955
+ceg_stream_eco,bench_codeword_cycles,20.02
+ceg_stream_eco,cell_area_um2,5631.42
+ceg_stream_eco,core_area_um2,12658.7
+ceg_stream_eco,die_area_um2,13364.1
+ceg_stream_eco,eco_touched_cells,507
+ceg_stream_eco,excepted_endpoints,0
+ceg_stream_eco,exceptions,2
+ceg_stream_eco,hold_slack_ns,0.0064
+ceg_stream_eco,period_ns,0.941
+ceg_stream_eco,power_mw,54.8317
+ceg_stream_eco,setup_slack_ns,0.044086
+ceg_stream_eco,synth_cells,31791
+ceg_stream_eco,timed_endpoints,31826
+ceg_stream_eco,wire_length_um,306063
 pemba_ceg,bench_codeword_cycles,20.02
 pemba_ceg,cell_area_um2,2681.04
 pemba_ceg,core_area_um2,69646.8
