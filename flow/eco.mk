@@ -45,9 +45,9 @@ ceg_stream_eco: ceg_stream_eco-synth
 	$(MAKE) ceg_stream_eco-final
 	$(MAKE) ceg_stream_eco-views
 
-# The top keeps its frozen routed database, netlist and parasitics, checked to fit the ECO
-# partition's abstract, and takes the ECO partition's views and GDS for its GDS, reports and
-# hand-off views.
+# The top keeps its frozen routed layout, netlist and parasitics, with its partitions moved onto
+# the ECO partition's abstract once that is checked to equal the frozen one, and takes the ECO
+# partition's views and GDS for its GDS, reports and hand-off views.
 ECO_TOP_BUILD ?= build/pemba_ceg_eco
 ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO_TOP_BUILD) STREAM_VIEWS=$(ECO_STREAM_BUILD)/views \
 	STREAM_FINAL=$(ECO_STREAM_RESULTS) STREAM_GDS=$(ECO_STREAM_RESULTS)/6_final.gds
@@ -57,8 +57,11 @@ ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO_TOP_BUILD) STREAM_VI
 pemba_ceg_eco-start:
 	python3 scripts/compare_lef.py $(STREAM_VIEWS)/ceg_stream.lef $(ECO_STREAM_BUILD)/views/ceg_stream.lef
 	@mkdir -p $(ECO_TOP_BUILD)/records $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports
-	cp $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
-		$(TOP_BUILD)/6_final.spef $(ECO_TOP_BUILD)/
+	cp $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
+		$(ECO_TOP_BUILD)/
+	cp $(ECO_STREAM_BUILD)/views/ceg_stream.lef $(ECO_TOP_BUILD)/ceg_stream_eco.lef
+	FROZEN_DB=$(TOP_BUILD)/6_final.odb ECO_LEF=$(ECO_TOP_BUILD)/ceg_stream_eco.lef ECO_TOP_DB=$(ECO_TOP_BUILD)/6_final.odb \
+		openroad -exit -no_init flow/pemba_ceg_eco/abstract.tcl > $(ECO_TOP_BUILD)/logs/6_abstract.log 2>&1
 
 pemba_ceg_eco-final:
 	$(ECO_TOP_MAKE) -o $(ECO_TOP_BUILD)/6_final.odb -o $(ECO_TOP_BUILD)/1_synth.v pemba_ceg-final pemba_ceg-handoff
