@@ -59,8 +59,11 @@ pemba_ceg_eco-start:
 	@mkdir -p $(ECO_TOP_BUILD)/records $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports
 	cp $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 		$(ECO_TOP_BUILD)/
-	cp $(ECO_STREAM_BUILD)/views/ceg_stream.lef $(ECO_TOP_BUILD)/ceg_stream_eco.lef
-	FROZEN_DB=$(TOP_BUILD)/6_final.odb ECO_LEF=$(ECO_TOP_BUILD)/ceg_stream_eco.lef ECO_TOP_DB=$(ECO_TOP_BUILD)/6_final.odb \
+	# KLayout's DEF reader takes every LEF beside the DEF, so the renamed copy stays in a folder below.
+	@mkdir -p $(ECO_TOP_BUILD)/abstract
+	cp $(ECO_STREAM_BUILD)/views/ceg_stream.lef $(ECO_TOP_BUILD)/abstract/ceg_stream_eco.lef
+	FROZEN_DB=$(TOP_BUILD)/6_final.odb ECO_LEF=$(ECO_TOP_BUILD)/abstract/ceg_stream_eco.lef \
+		ECO_TOP_DB=$(ECO_TOP_BUILD)/6_final.odb \
 		openroad -exit -no_init flow/pemba_ceg_eco/abstract.tcl > $(ECO_TOP_BUILD)/logs/6_abstract.log 2>&1
 
 pemba_ceg_eco-final:
