@@ -40,3 +40,17 @@ pemba_ceg,setup_slack_ns,0.08869
 pemba_ceg,synth_cells,10323
 pemba_ceg,timed_endpoints,24882
 pemba_ceg,wire_length_um,318206
+pemba_ceg_eco,bench_codeword_cycles,20.02
+pemba_ceg_eco,cell_area_um2,2681.04
+pemba_ceg_eco,core_area_um2,69646.8
+pemba_ceg_eco,die_area_um2,69836.6
+pemba_ceg_eco,excepted_endpoints,352
+pemba_ceg_eco,exceptions,10
+pemba_ceg_eco,hold_slack_ns,0.01048
+pemba_ceg_eco,max_delays_ns,0.941
+pemba_ceg_eco,period_ns,0.941
+pemba_ceg_eco,power_mw,240.227
+pemba_ceg_eco,setup_slack_ns,0.08869
+pemba_ceg_eco,synth_cells,10323
+pemba_ceg_eco,timed_endpoints,24882
+pemba_ceg_eco,wire_length_um,318206
