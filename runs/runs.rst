@@ -21,4 +21,5 @@ r9     both        make signoff     +45.2    0       +4.6 FF   0           0    
 r10    both        sign-off (PASS)  +45.2    0       +4.6 FF   0           0      as r6 and r8, outline limits
 r11    ceg_stream  ECO (FAIL)       +43.7    0       +4.0 FF   0           0      +493 cells, slew and hold
 r12    ceg_stream  ECO (PASS)       +44.1    0       +6.4 FF   0           0      35,547 cells (+507), 50.3%
+r13    pemba_ceg   ECO (PASS)       +88.7    0       +10.5 FF  0           0      spine 16,693 cells, as r8
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================

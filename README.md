@@ -10,64 +10,83 @@ the maps into a 200-bit error image. The top level, `pemba_ceg`, places four
 partitions around a spine that XORs the images into the line and holds the
 AHB-Lite register slave. The design is in ASAP7.
 
-![pemba_ceg routed, with the four partitions around the spine (run r8)](runs/images/pemba_ceg_route_r8.png)
+Release 1.0 is the design at the RTL freeze with the PAM4 value mode added
+as an ECO in all four partitions: with `CTRL` bit 2 set, an errored symbol
+flips exactly one bit in each Gray-coded two-bit PAM4 symbol that it
+disturbs.
+
+![pemba_ceg routed, with the four partitions around the spine (run r13)](runs/images/pemba_ceg_eco_r13.png)
 
 ## Status
 
-The RTL is frozen at commit 49835fc. Both levels are routed, streamed to
-GDS and signed off. One `make signoff` from a clean checkout of commit
-df28522 rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS for
-the partition `ceg_stream` (28 checks) and for the top `pemba_ceg` (30
-checks, `levels` and `record` included), and the project's own checks all
-passed: flat timing of both levels in all four placed contexts, scan shift
-through every chain and the targets that `signoff` does not measure. That
-build (run r9) reproduced runs r6 (partition) and r8 (top) exactly, so the figures
-below name those runs. The pending list (`signoff/pending`) is empty.
+The RTL was frozen at commit 49835fc. Both levels of the freeze and of the
+PAM4 ECO are routed, streamed to GDS and signed off: `signoff run` gives
+SIGNOFF PASS for `ceg_stream` and `pemba_ceg` under the specification's
+limits, which carry the outlines at the freeze (runs r6, r8 and r10), and
+for `ceg_stream_eco` and `pemba_ceg_eco` under the same limits with their
+`[frozen]` tables (runs r12 and r13). The project's own checks pass on both:
+flat timing in all four placed contexts, scan shift through every chain,
+the targets below, the four-state check and the ECO's count of touched
+instances. The figures below come from those runs, on the build of commit
+f5779df. The release run, one `make signoff` from a clean checkout with `signoff run --release` on every configuration, had not finished at this commit, so release 1.0 is not yet declared. The pending list (`signoff/pending`) is empty.
 
-| target | required | measured | from | state |
+| target | required | freeze | release (PAM4 ECO) | state |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps, top +88.7 ps, flat +56.9 ps | r6, r8 (signoff), flat timing on r8 | met |
-| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | r6, r8 (signoff), flat timing on r8 | met |
-| cycles per worst-case codeword | <= 21.4 | 20.02 | testbench workload | met |
-| partition utilization | 50% | 49.9% | r6, `scripts/check_targets.py` | met (48 to 52%) |
-| channels between partitions | <= 10 um | 4.32 um | r8, `scripts/check_targets.py` | met |
-| SLVT share of cells | <= 25% | partition 6.8%, top 0% | r6, r8, `scripts/check_targets.py` | met |
-| receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | r8, `scripts/check_targets.py` | met |
-| static IR drop | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.01% | r6, r8 (signoff) | met |
-| scan shift through every chain | pass | 4 partition chains, 20 top chains | r6, r8, `scripts/scan_shift.sh` | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 27 of 30 and 19 of 20 | r6, r8 (signoff) | met |
-| RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | r6, r8 (signoff) | met |
-| DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | r6, r8 (signoff) | met |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps (+56.9 register to register), top +88.7 ps, flat +56.9 ps | partition +44.1 ps (+55.4), top +88.7 ps, flat +55.4 ps | met |
+| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | partition +6.4 ps, top +10.5 ps, flat +3.3 ps (all at FF) | met |
+| cycles per worst-case codeword | <= 21.4 | 20.02 | 20.02 | met |
+| die area, the outline at the freeze | <= 13,364.2 and 69,836.6 um2 | 13,364.1 and 69,836.6 um2 | the same | met |
+| partition utilization | 50% | 49.9% | 50.3% | met (48 to 52%) |
+| channels between partitions | <= 10 um | 4.32 um | 4.32 um | met |
+| SLVT share of cells | <= 25% | partition 6.8%, top 0% | partition 6.7%, top 0% | met |
+| receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | the same | met |
+| static IR drop | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.01% | partition 1.44%, top 1.01% | met |
+| instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | met |
+| outline, pins, pin order, macro placement kept by the ECO | unchanged | | 0 changes at both levels, the abstract equal | met |
+| scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | partition 27/30 and 19/20, top 27/30 and 17/20 | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | met |
+| RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | met |
+| DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | pass at both levels | met |
+| cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791; routed 35,547, 16,693 and 158,881 | above the estimate |
 
-The outlines at the freeze are 140.616 by 95.040 um for the partition die
-(core 139.536 by 90.720 um) and 351.432 by 198.720 um for the top's die.
-The thinnest margins are FF hold (+1.6 ps flat, inside the partition) and
-the partition's IR drop of 1.44% against 1.5%. The SRAM macros have a
-typical-only Liberty view, so timing through them is an estimate. The DRC
-deck reads a sample of windows (36 of 150 in the partition, 144 of 720 at
-the top). Known weaknesses of the testbench are listed in the verification
-notes.
+The partition is above the estimate because it holds 7,507 flops against
+the plan's 5,700: the placement ring keeps a 544-bit map in each of its four
+stages whatever the number of codewords in flight, and the writer buffers
+one more map. Scan, the clock trees and 2,338 hold buffers add the rest by
+routing (*Floorplan and clocking*, section *Partition outline*). The spine
+grows from synthesis to routing by its trees, hold buffers and repair.
+
+The thinnest margins are FF hold inside the partition (+6.4 ps alone,
++3.3 ps flat) and the partition's IR drop of 1.44% against 1.5%, which the
+macros' own pins set. The SRAM macros have a typical-only Liberty view, so
+timing, power and IR drop through them are estimates. The DRC deck reads a
+sample of windows (36 of 150 in the partition, 144 of 720 at the top).
+Known weaknesses of the testbench are listed in the verification notes, and
+the records in `runs/` (`closure_freeze.rst`, `closure_eco.rst`) give what
+failed on the way and what went unchecked.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file: `ceg_*` is the partition, `pemba_*` the top |
+| `rtl/` | SystemVerilog of the frozen design, one module per file: `ceg_*` is the partition, `pemba_*` the top |
+| `eco/` | the PAM4 ECO's patches of the RTL, the reference model and the testbench, applied to a copy by `make eco-src` |
 | `models/` | simulation models of the three SRAM macros, written from their LEF and Liberty pins |
 | `model/` | the bit-exact Python reference model and the generator of the golden cases |
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | model tests, golden cases and the four-state check |
-| `flow/` | ORFS settings, own Tcl stages and SDC of each level |
-| `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, design review and verification |
-| `runs/` | the table of runs and a record of each |
+| `designs/` | the design descriptions that `signoff` reads, of the freeze and of the ECO |
+| `flow/` | ORFS settings, own Tcl stages and SDC of each level, and the ECO stages |
+| `signoff/` | sign-off configurations of the freeze and of the ECO, and the specification's limits |
+| `doc/` | specification, interface, floorplan, design review, verification, ECO plan and integration notes |
+| `runs/` | the table of runs, a record of each and the closure records of the freeze and the ECO |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also uses OpenROAD-flow-scripts
-with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog 13 and
-Python 3 with pytest.
+with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog 13,
+KLayout, GNU patch and Python 3 with pytest.
 
 ## Tests
 
@@ -77,17 +96,21 @@ each step below and ends with a line `ci: N passed, M failed`:
 * `make model-test`: the reference model's tests;
 * `make bench` and `make bench-stream`: `signoff run --only lock,design,bench`
   on both levels, and `make mutants` on the top;
+* `make bench-eco`: the ECO copy's model tests and `signoff run --only
+  lock,design,bench` of the ECO top configuration;
 * `make xcheck` and `make slots`: the four-state reset check and the
   three-against-four slots check;
 * the partition's flow through global placement, `scripts/check_floorplan.py`
   and `signoff run --early` on the placed partition, and `signoff run --early`
   on the top.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (about 2.5
-hours on 8 cores), runs `signoff run` on the partition and then on the top,
-and runs the project's own checks: `make scan-shift-stream`, `make
-scan-shift-top`, `make flat-timing` and `make targets` (scan shift through
-every chain, flat timing of both levels with the sign-off parasitics, and
-the targets that `signoff` does not measure). `make handoff` gathers the
-hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF and SDC) in `build/handoff`.
+`make signoff` rebuilds every level from a clean checkout to GDS, the
+freeze and then its ECO (`make ceg_stream_eco`, `make pemba_ceg_eco`), runs
+`signoff run` on all four configurations and runs the project's own checks
+on both: scan shift through every chain, flat timing of both levels in all
+four placed contexts with the sign-off parasitics, the targets that
+`signoff` does not measure, the four-state check of the ECO RTL, and the
+count of instances that the ECO touched. `make handoff` writes the views of
+both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin
+order, with checksums) for the release in `build/handoff/release` and for
+the freeze in `build/handoff/freeze`.
