@@ -132,14 +132,17 @@ signoff:
 signoff-top-freeze:
 	$(MAKE) pemba_ceg-final pemba_ceg-handoff
 
-# The top's levels check reads the partition's run, so the partition goes first.
+# The top's levels check reads the partition's run, so the partition goes first. Each run is a
+# release run, which runs every check and allows nothing open.
+SIGNOFF_RUN = signoff run --release -j $(SIGNOFF_CORES)
+
 signoff-levels:
-	signoff run signoff/ceg_stream.toml -j $(SIGNOFF_CORES) --out $(CHECKS_STREAM_SIGNOFF)
-	signoff run signoff/pemba_ceg.toml -j $(SIGNOFF_CORES) --out $(CHECKS_TOP_SIGNOFF)
+	$(SIGNOFF_RUN) signoff/ceg_stream.toml --out $(CHECKS_STREAM_SIGNOFF)
+	$(SIGNOFF_RUN) signoff/pemba_ceg.toml --out $(CHECKS_TOP_SIGNOFF)
 
 signoff-eco-levels:
-	signoff run signoff/ceg_stream_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/ceg_stream_eco
-	signoff run signoff/pemba_ceg_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/pemba_ceg_eco
+	$(SIGNOFF_RUN) signoff/ceg_stream_eco.toml --out build/signoff/ceg_stream_eco
+	$(SIGNOFF_RUN) signoff/pemba_ceg_eco.toml --out build/signoff/pemba_ceg_eco
 
 signoff-checks: scan-shift-stream scan-shift-top flat-timing targets
 
