@@ -8,8 +8,9 @@ ECO_STREAM_REPORTS = $(ECO_STREAM_BUILD)/reports/asap7/ceg_stream/base
 ECO_STREAM_LOGS = $(ECO_STREAM_BUILD)/logs/asap7/ceg_stream/base
 ECO_STREAM_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ceg_stream_eco.json)
 
-# the partition's stage targets, on the ECO folder and sources
-ECO_STREAM_MAKE = $(MAKE) --no-print-directory STREAM_BUILD=$(ECO_STREAM_BUILD) STREAM_RTL='$(ECO_STREAM_RTL)'
+# The partition's stage targets, on the ECO folder and sources. They are run one after another
+# even under make -j, since they follow each other without file dependencies.
+ECO_STREAM_MAKE = $(MAKE) -j1 --no-print-directory STREAM_BUILD=$(ECO_STREAM_BUILD) STREAM_RTL='$(ECO_STREAM_RTL)'
 
 .PHONY: ceg_stream_eco-synth ceg_stream_eco-patch ceg_stream_eco-final ceg_stream_eco-views ceg_stream_eco
 .PHONY: ceg_stream-eco-run
