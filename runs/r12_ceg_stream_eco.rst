@@ -34,7 +34,16 @@ power at TT, workload                       54.77 mW      54.83 mW
 mutants, all and control                    27/30, 19/20  28/30, 19/20
 ==========================================  ============  ============
 
-The worst FF hold path is now ``u_ring.map_data[484]`` to
+The flow's final report (``records/6_final_hold_ff.txt`` of the ECO build,
+with the flow's SDC, whose input delays differ from the sign-off budgets)
+lists the FF hold endpoints::
+
+    u_regs.request_data[27]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  213.5  219.0    5.5 (MET)
+    u_regs.request_data[25]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  213.3  218.9    5.6 (MET)
+    u_writer.buffer[484]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  215.4  221.8    6.4 (MET)
+    u_writer.buffer[533]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  217.7  224.1    6.5 (MET)
+
+In sign-off the worst FF hold path is ``u_ring.map_data[484]`` to
 ``u_writer.buffer[484]`` at +6.4 ps. The 14 buffered endpoints, which held
 +4.6 to +6.9 ps at the freeze, all lie above it. ``scripts/eco_touched.py``
 counted 507 added, 0 removed, resized or moved (1.45% of 35,044 instances
