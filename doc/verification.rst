@@ -273,8 +273,8 @@ Survivors of the partition run:
        cycles. Software can clear a bin but never preset it. The bench's
        preset of ``edges`` reaches the term, and in a scratch copy of the
        histogram control with this change ``edges`` fails.
-     - All ten runs of the bench at the time pass. Not yet confirmed by a
-       mutant check with ``edges``.
+     - All ten runs of the bench at the time pass. Caught by ``edges`` in the
+       partition's sign-off of the release run r14.
    * - 21
      - The histogram macro's write clock inverted.
      - Equivalent in a simulation without delays. Each write lands half a
@@ -309,7 +309,8 @@ Survivors of the partition run:
        check exactly.
      - All ten runs of the bench at the time pass. With the new check, both
        runs fail on a copy of the RTL with the test inverted (stream 0 reads
-       1279 where 1282 is expected).
+       1279 where 1282 is expected), and ``maps`` catches the mutant in the
+       partition's sign-off of the release run r14.
 
 Survivors of the top run:
 

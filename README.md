@@ -20,15 +20,21 @@ disturbs.
 ## Status
 
 The RTL was frozen at commit 49835fc. Both levels of the freeze and of the
-PAM4 ECO are routed, streamed to GDS and signed off: `signoff run` gives
-SIGNOFF PASS for `ceg_stream` and `pemba_ceg` under the specification's
-limits, which carry the outlines at the freeze (runs r6, r8 and r10), and
-for `ceg_stream_eco` and `pemba_ceg_eco` under the same limits with their
-`[frozen]` tables (runs r12 and r13). The project's own checks pass on both:
-flat timing in all four placed contexts, scan shift through every chain,
-the targets below, the four-state check and the ECO's count of touched
-instances. The figures below come from those runs, on the build of commit
-f5779df. The release run, one `make signoff` from a clean checkout with `signoff run --release` on every configuration, had not finished at this commit, so release 1.0 is not yet declared. The pending list (`signoff/pending`) is empty.
+PAM4 ECO are routed, streamed to GDS and signed off. A `make signoff` from a
+clean checkout (run r14, whose checkout was brought forward to commit
+bd7590e before it read any changed file) rebuilt every level to GDS,
+freeze and ECO, and ran `signoff run --release` on all four configurations:
+SIGNOFF PASS for `ceg_stream`, `pemba_ceg`, `ceg_stream_eco` and
+`pemba_ceg_eco`, under the specification's limits, which carry the outlines
+at the freeze, and with the ECO's `[frozen]` tables. The project's own checks
+passed on both: flat timing in all four placed contexts, scan shift through
+every chain, the targets below, the four-state check of the ECO RTL and the
+ECO's count of touched instances. That run stopped once, on a make
+parallelism fault in the ECO's final stage, and went on in the same tree
+after the fix, so release 1.0 is not declared yet: it needs one
+uninterrupted `make signoff` of the final commit. The databases of r14 equal
+those of runs r6, r8, r12 and r13 byte for byte, and the figures below name
+those runs. The pending list (`signoff/pending`) is empty.
 
 | target | required | freeze | release (PAM4 ECO) | state |
 |---|---|---|---|---|
@@ -44,7 +50,7 @@ f5779df. The release run, one `make signoff` from a clean checkout with `signoff
 | instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | met |
 | outline, pins, pin order, macro placement kept by the ECO | unchanged | | 0 changes at both levels, the abstract equal | met |
 | scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | partition 27/30 and 19/20, top 27/30 and 17/20 | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r14) | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | met |
 | RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | met |
 | DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | pass at both levels | met |
 | cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791; routed 35,547, 16,693 and 158,881 | above the estimate |
