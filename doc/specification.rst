@@ -248,9 +248,12 @@ complete. Software that changes tables or seeds clears ``ENABLE``, waits for
 that is stopped in its start block stops at the next codeword boundary,
 like any other.
 
-``ENABLE`` is read at codeword boundaries only, so clearing and setting it
-again before a boundary has no effect. The boundary at which a stop takes
-effect lies between 8 and 40 cycles after the write reaches the partition.
+``ENABLE`` is read at codeword boundaries only, as it stood eight cycles
+before the boundary's first image word, so clearing and setting it again
+before a boundary has no effect. ``CTRL`` changes three cycles after
+``cfg_valid`` at the partition, so a stop takes effect at the first boundary
+whose first image word is on ``img_data`` 11 or more cycles after
+``cfg_valid``, which is 11 to 38 cycles after it.
 
 The stop flushes the engine for four cycles, and ``RUNNING`` and
 ``RUN_CYCLES`` count those cycles too. Once ``RUNNING`` has fallen,
@@ -306,12 +309,9 @@ uniform nonzero 10-bit value within 4 draws. Over all draws, exactly half of
 the flipped bits are most significant bits. Each of the 242 values with no
 group 11 occurs, from 6 to 66 times in the 4,096 draws.
 
-``PAM4`` is taken at every codeword boundary, like ``ENABLE`` and
-``RATE_TEST``, as it stood eight cycles before the boundary's first image
-word. ``CTRL`` changes three cycles after ``cfg_valid`` at the partition, so a
-write applies from the first boundary whose first image word is on
-``img_data`` 11 or more cycles after ``cfg_valid``, which is 11 to 38 cycles
-after it. Every errored symbol takes the mode of its own codeword. Where a
+``PAM4`` is taken at every codeword boundary by the same rule as ``ENABLE``
+(see `Stop`_), so a write applies from a boundary 11 to 38 cycles after
+``cfg_valid``. Every errored symbol takes the mode of its own codeword. Where a
 boundary falls inside an image word, the lanes before it still belong to the
 codeword before and keep its mode (at phase 108, lanes 0 to 15 carry symbols
 528 to 543 of codeword 3 and lanes 16 to 19 the first symbols of codeword 4).

@@ -407,6 +407,49 @@ south row in the bench check of the ECO configuration). Every errored symbol
 in PAM4 mode is checked for a group 11 and for zero, and the counters and
 histograms must equal the model's counts without PAM4.
 
+After its closing core reset, the ``pam4`` run goes on with cycle-exact
+sweeps on stream 0 (south row) and stream 1 (north row), while streams 2 and
+3 stay idle and must send a zero image. The sweeps share the run because the
+sign-off harness takes at most twelve. They first locate the start decision
+of each row. Starts with ``ENABLE`` and ``PAM4`` in one ``CTRL`` write, at
+chosen ``hclk`` edges, narrow down how long before a phase-0 word a write
+must start to start that block (between 12.64 and 12.76 ns on the south row
+and between 13.60 and 13.83 ns on the north row in the first bench run of
+these sweeps). A boundary reads ``CTRL`` eight cycles before its first image
+word and a start reads it at ``line_sync``, four cycles before its phase-0
+word, so a boundary decides like a start four cycles earlier. From this the
+bench plans writes that arrive from two cycles before to two cycles after the
+deciding cycle of a chosen boundary. It uses only the ``hclk`` edges at which
+both ends of the measured interval give the same arrival, and it predicts the
+exact codeword, with no window:
+
+* a write that changes only ``PAM4``, in both directions, after which the
+  codeword before the boundary and the one at it must each show their own
+  mode;
+* a write that clears ``ENABLE``, after which the image must be zero from
+  exactly the predicted boundary, ``RUN_CYCLES`` must equal the image words
+  to that boundary plus four, and ``CODEWORDS`` the maps sent;
+* a start with ``ENABLE`` and ``PAM4`` in one write, arriving one cycle
+  before, in or one cycle after the start decision, after which the first
+  codeword and every later one must be in PAM4 mode, bit for bit.
+
+Last, with ``PAM4`` set and injection running, ``tx_in_sync`` is moved five
+times on each stream and the codewords of the new phase must keep PAM4 mode.
+``PAM4`` changes arriving 0 and 1 cycles from the deciding cycle of the
+realignment's phase-0 word must switch exactly there, in both directions,
+and ``DISCARDS``, ``REALIGNS`` and ``SYNC_MOVED`` are checked at the end.
+
+Each sweep failed on a one-line change in a scratch copy of the ECO RTL, run
+with the sweeps alone and again with the whole ``pam4`` run: ``PAM4`` and the
+stop each read from the fourth history stage instead of the fifth, the PAM4
+mode held back until injection begins, the old mode kept across a
+realignment, and the start decision read from the second history stage
+instead of the first. In the whole run the first three already fail before
+the sweeps, and the last two only in them. The
+mutant and fault checks of the ECO partition with these sweeps (signoff's
+``mutants`` and ``faults``, on the bench of this change) gave the same
+result as run r12: 28 of 30, 19 of 20 in control logic, and 5 of 5 faults.
+
 Five faults of the PAM4 logic are planted by signoff's ``faults`` check of
 the ECO partition (``signoff/ceg_stream_eco.toml``), and the bench catches
 each: the two lane masks swapped, a group 11 cleared to 00, the held-beat
@@ -425,12 +468,13 @@ beat, so in every word both versions hold the mode of the word before.
 Known weaknesses
 ================
 
-* The ``pam4`` run locates a mode switch only to the bench's view of the
-  AHB transfer. A mode taken at the same boundary as ``ENABLE`` and
-  ``RATE_TEST`` is checked exactly, but the 11-cycle rule itself rests on the
-  delay agreement between the modes, not on a cycle count.
-* A start with ``PAM4`` changed in the same block, and ``PAM4`` with a
-  realignment, are not exercised.
+* The sweeps of the ``pam4`` run check the four-cycle relation between the
+  start rule and the boundary rule, not the absolute 11 cycles from
+  ``cfg_valid``. A fault that moves both together, such as ``CTRL`` written a
+  cycle late, is not seen.
+* A start followed by a separate ``PAM4`` write in the start block is not
+  exercised. Across a realignment, only the codewords of the new phase are
+  checked, because the spine masks those of the old phase.
 
 * The high word is tested across one carry out of bit 31 at a time, from a
   preset that the macro model takes rather than from counting, in stream 0
@@ -441,9 +485,10 @@ Known weaknesses
   top. That the edge sweeps put an arrival in every cycle around the decision
   rests on a bridge whose latency in clock edges does not depend on the
   phase of the clocks.
-* The start decision is swept with ``RATE_TEST`` and ``PAM4`` clear, on a
-  locked line. Outside the ``pam4`` run, the stop and mode-change boundaries
-  are checked only within their windows.
+* The frozen bench sweeps the start decision with ``RATE_TEST`` and
+  ``PAM4`` clear, on a locked line. The stop and ``PAM4`` boundaries are swept
+  cycle by cycle only in the ECO bench, and ``RATE_TEST`` boundaries are
+  checked only within their windows.
 * Realignments are swept in normal injection, one at a time. A move in the
   start block or in rate-test mode, and a second move before the first has
   taken effect, are not tested. Which codeword the cut takes at a word shared
