@@ -52,6 +52,21 @@ bench-eco: eco-src
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
 	signoff run signoff/pemba_ceg_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pemba_ceg_eco.bench
 
+# Mutant 92 of the ECO partition (held_pam4 loaded in every cycle) against the
+# ECO output stage, by an unbounded proof on the image. HELD_PAM4_LOAD gives
+# another load, such as pam4_mode, which must fail.
+HELD_PAM4_LOAD ?= pam4_c
+FORMAL_BUILD = build/formal/held_pam4
+
+.PHONY: prove-eco
+prove-eco: eco-src
+	rm -rf $(FORMAL_BUILD)
+	mkdir -p $(FORMAL_BUILD)
+	cp tests/formal/held_pam4.sby tests/formal/held_pam4_check.sv $(ECO_SRC)/rtl/ceg_output_stage.sv $(FORMAL_BUILD)/
+	$(PYTHON) scripts/held_pam4_variant.py --load $(HELD_PAM4_LOAD) $(ECO_SRC)/rtl/ceg_output_stage.sv \
+		$(FORMAL_BUILD)/ceg_output_stage_variant.sv
+	cd $(FORMAL_BUILD) && sby -f held_pam4.sby > sby.log 2>&1; status=$$?; tail -n 4 sby.log; exit $$status
+
 # what CI runs on every landing
 ci:
 	scripts/ci.sh

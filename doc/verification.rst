@@ -372,7 +372,7 @@ After this analysis, two checks were added that reach survivors of the
 partition run: the exact ``RUN_CYCLES`` after a stop (102) and the histogram
 preset of ``edges`` (9). The others are equivalent at the ports. Equivalent
 here means the reading above with the whole bench passing on the mutant. No
-survivor was proved formally.
+survivor of the frozen design was proved formally.
 
 PAM4 value mode
 ===============
@@ -464,6 +464,17 @@ the ECO logic: the load enable of ``held_pam4`` stuck at 1 (mutant 92). It is
 equivalent. ``held_pam4`` then follows ``pam4_c`` one cycle behind, and
 ``pam4_c`` changes only in a word at a boundary, which always opens a new
 beat, so in every word both versions hold the mode of the word before.
+
+``make prove-eco`` proves this. A miter holds the ECO output stage and a copy
+with ``held_pam4`` loaded in every cycle (written by
+``scripts/held_pam4_variant.py``), with the same inputs, all free, and
+asserts that their images are equal in every cycle after the first. The only
+assumptions are the core reset at the start and every core reset held for
+its 16 cycles, since the pipelines behind the image have no reset of their
+own. ``held_pam4`` reaches no other output. SymbiYosys with ``abc pdr``
+proves it in about a minute. The same miter with ``held_pam4`` loaded from
+``pam4_mode`` (``HELD_PAM4_LOAD=pam4_mode``) fails with a trace of 52
+cycles. The check runs in CI.
 
 Known weaknesses
 ================

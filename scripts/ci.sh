@@ -9,6 +9,7 @@ steps=(
     mutants
     bench-stream
     bench-eco
+    prove-eco
     xcheck
     slots
     ceg_stream-synth

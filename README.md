@@ -92,7 +92,7 @@ failed on the way and what went unchecked.
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also uses OpenROAD-flow-scripts
 with the ASAP7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog 13,
-KLayout, GNU patch and Python 3 with pytest.
+KLayout, SymbiYosys with ABC, GNU patch and Python 3 with pytest.
 
 ## Tests
 
@@ -104,6 +104,8 @@ each step below and ends with a line `ci: N passed, M failed`:
   on both levels, and `make mutants` on the top;
 * `make bench-eco`: the ECO copy's model tests and `signoff run --only
   lock,design,bench` of the ECO top configuration;
+* `make prove-eco`: the proof that the ECO partition's one surviving mutant
+  in control logic leaves the image unchanged (SymbiYosys, `abc pdr`);
 * `make xcheck` and `make slots`: the four-state reset check and the
   three-against-four slots check;
 * the partition's flow through global placement, `scripts/check_floorplan.py`
