@@ -449,6 +449,8 @@ the sweeps, and the last two only in them. The
 mutant and fault checks of the ECO partition with these sweeps (signoff's
 ``mutants`` and ``faults``, on the bench of this change) gave the same
 result as run r12: 28 of 30, 19 of 20 in control logic, and 5 of 5 faults.
+Its ``gatesim`` check, on the netlists of run r12, passed all 24 items with
+the sweeps.
 
 Five faults of the PAM4 logic are planted by signoff's ``faults`` check of
 the ECO partition (``signoff/ceg_stream_eco.toml``), and the bench catches
