@@ -274,7 +274,7 @@ Survivors of the partition run:
        preset of ``edges`` reaches the term, and in a scratch copy of the
        histogram control with this change ``edges`` fails.
      - All ten runs of the bench at the time pass. Caught by ``edges`` in the
-       partition's sign-off of the release run r14.
+       partition's sign-off of the release runs r14 and r15.
    * - 21
      - The histogram macro's write clock inverted.
      - Equivalent in a simulation without delays. Each write lands half a
@@ -310,7 +310,7 @@ Survivors of the partition run:
      - All ten runs of the bench at the time pass. With the new check, both
        runs fail on a copy of the RTL with the test inverted (stream 0 reads
        1279 where 1282 is expected), and ``maps`` catches the mutant in the
-       partition's sign-off of the release run r14.
+       partition's sign-off of the release runs r14 and r15.
 
 Survivors of the top run:
 

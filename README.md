@@ -19,22 +19,27 @@ disturbs.
 
 ## Status
 
-The RTL was frozen at commit 49835fc. Both levels of the freeze and of the
-PAM4 ECO are routed, streamed to GDS and signed off. A `make signoff` from a
-clean checkout (run r14, whose checkout was brought forward to commit
-bd7590e before it read any changed file) rebuilt every level to GDS,
-freeze and ECO, and ran `signoff run --release` on all four configurations:
+Release 1.0 is commit d8ca2dc. The RTL was frozen at commit 49835fc, and
+both levels of the freeze and of the PAM4 ECO are routed, streamed to GDS and
+signed off. One uninterrupted `make signoff` on a clean clone of d8ca2dc
+(run r15, 2 h 28 min) rebuilt every level to GDS, freeze and ECO, wrote the
+hand-off views and ran `signoff run --release` on all four configurations:
 SIGNOFF PASS for `ceg_stream`, `pemba_ceg`, `ceg_stream_eco` and
 `pemba_ceg_eco`, under the specification's limits, which carry the outlines
 at the freeze, and with the ECO's `[frozen]` tables. The project's own checks
 passed on both: flat timing in all four placed contexts, scan shift through
 every chain, the targets below, the four-state check of the ECO RTL and the
-ECO's count of touched instances. That run stopped once, on a make
-parallelism fault in the ECO's final stage, and went on in the same tree
-after the fix, so release 1.0 is not declared yet: it needs one
-uninterrupted `make signoff` of the final commit. The databases of r14 equal
-those of runs r6, r8, r12 and r13 byte for byte, and the figures below name
-those runs. The pending list (`signoff/pending`) is empty.
+ECO's count of touched instances. The databases of r15 equal those of runs
+r6, r8, r12 and r13 byte for byte, and the figures below name those runs.
+The pending list (`signoff/pending`) is empty.
+
+The commits after d8ca2dc add verification only: cycle-exact PAM4, stop,
+start and realignment sweeps in the ECO testbench's `pam4` run, and a proof
+that the ECO partition's surviving control mutant leaves the image
+unchanged (`make prove-eco`, with its make target and CI step). They change
+no RTL, flow script or sign-off configuration. The ECO configurations' bench, mutant, fault and gate-level
+checks passed with the new sweeps when run on their own, and CI passed, but
+no `make signoff` has run on those commits.
 
 | target | required | freeze | release (PAM4 ECO) | state |
 |---|---|---|---|---|
@@ -50,7 +55,7 @@ those runs. The pending list (`signoff/pending`) is empty.
 | instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | met |
 | outline, pins, pin order, macro placement kept by the ECO | unchanged | | 0 changes at both levels, the abstract equal | met |
 | scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r14) | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15) | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | met |
 | RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | met |
 | DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | pass at both levels | met |
 | cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791; routed 35,547, 16,693 and 158,881 | above the estimate |
