@@ -104,8 +104,12 @@ hclk     north, M7   2.5 ns    83.1 ps      59.3 ps      46.1 ps
 
 Those registers lie within 6.6 ps of the mean on ``clk`` and 1.9 ps on
 ``hclk`` at every corner. The ``clock_tree_path`` arcs of the top's Liberty
-views do not agree with this table (``clk`` reads 87 to 102 ps at TT), so
-the chip's tree should be balanced on the figures above.
+views do not agree with this table, so the chip's tree should be balanced on
+the figures above. On ``clk`` they read 105 to 123 ps at SS, 87 to 103 ps at
+TT and 78 to 92 ps at FF. Those are close to the table less the partitions'
+own insertion below (124, 91 and 73 ps), so the arcs appear to stop at the
+partitions' clock pins and leave out the delay inside the partitions. This
+reading rests on the figures alone.
 
 Inside the partition, ``clk`` reaches the registers of its ports 321.2 ps
 after its pin at SS, 233.4 ps at TT and 184.7 ps at FF (mean arrival, run
