@@ -76,8 +76,13 @@ What failed or went unchecked
   frozen start, and a renamed abstract beside the DEF broke the GDS merge
   (r13).
 * The flat FF hold on the receive inputs fell from +5.4 to +5.1 ps.
-* The PAM4 run locates a mode switch through the delay agreement between
-  modes rather than a cycle count, and a start with ``PAM4`` changed in the
-  same block is not exercised (verification notes, known weaknesses).
+* At the ECO's sign-off (r12, r13, and the release run r15) the PAM4 run
+  located a mode switch through the delay agreement between modes rather
+  than a cycle count. Sweeps added to that run after release 1.0 place PAM4
+  changes, stops and starts to the cycle against the start rule, but not
+  against ``cfg_valid`` itself, and a separate ``PAM4`` write in the start
+  block is still not exercised (verification notes, known weaknesses).
 * The DRC deck read a sample of windows, as at the freeze, and LVS traced
-  metal to the cells' pins only.
+  metal to the cells' pins only. Other draws (``signoff run --only drc
+  --seed``, 2 and 3 in the partition and 2 at the top, on the release
+  databases) passed too.

@@ -71,7 +71,9 @@ The thinnest margins are FF hold inside the partition (+6.4 ps alone,
 +3.3 ps flat) and the partition's IR drop of 1.44% against 1.5%, which the
 macros' own pins set. The SRAM macros have a typical-only Liberty view, so
 timing, power and IR drop through them are estimates. The DRC deck reads a
-sample of windows (36 of 150 in the partition, 144 of 720 at the top).
+sample of windows (36 of 150 in the partition, 144 of 720 at the top). Two
+more draws in the ECO partition (`--seed 2` and `3`) and one at the ECO top
+(`--seed 2`) also passed, which still leaves windows unread.
 Known weaknesses of the testbench are listed in the verification notes, and
 the records in `runs/` (`closure_freeze.rst`, `closure_eco.rst`) give what
 failed on the way and what went unchecked.
