@@ -37,9 +37,10 @@ The commits after d8ca2dc add verification only: cycle-exact PAM4, stop,
 start and realignment sweeps in the ECO testbench's `pam4` run, and a proof
 that the ECO partition's surviving control mutant leaves the image
 unchanged (`make prove-eco`, with its make target and CI step). They change
-no RTL, flow script or sign-off configuration. The ECO configurations' bench, mutant, fault and gate-level
-checks passed with the new sweeps when run on their own, and CI passed, but
-no `make signoff` has run on those commits.
+no RTL, flow script or sign-off configuration. A second `make signoff`, on a
+clean clone of ec2906b, which holds them (run r16), gave the same four
+SIGNOFF PASS and passing own checks with the same databases. Later commits
+change only documents.
 
 | target | required | freeze | release (PAM4 ECO) | state |
 |---|---|---|---|---|
