@@ -52,6 +52,13 @@ bench-eco: eco-src
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
 	signoff run signoff/pemba_ceg_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pemba_ceg_eco.bench
 
+# The pam4 run with monitors on two partitions' ports, which sign-off's bench may not have
+PAM4_PORTS_RTL ?= $(ECO_SRC)/rtl
+
+.PHONY: pam4-ports
+pam4-ports: eco-src
+	scripts/pam4_ports.sh $(ECO_SRC) build/eco/ports $(PAM4_PORTS_RTL)
+
 # Mutant 92 of the ECO partition (held_pam4 loaded in every cycle) against the
 # ECO output stage, by an unbounded proof on the image. HELD_PAM4_LOAD gives
 # another load, such as pam4_mode, which must fail.
@@ -97,34 +104,60 @@ targets:
 	scripts/check_targets.py --top $(CHECKS_TOP_ODB) --partition $(CHECKS_STREAM_ODB)
 
 # Hand-off views of both levels, for the released design (the PAM4 ECO) and for the freeze beside
-# it: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order, with checksums.
+# it: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order, with checksums. Every
+# view is written anew from the final databases, so that two runs can be compared. The partition's
+# views must equal those that the top was built on.
 HANDOFF = build/handoff
-ECO_TOP_HANDOFF = $(ECO_TOP_BUILD)/handoff
+HANDOFF_AGAIN = build/handoff_again
 
-.PHONY: handoff handoff-freeze handoff-release signoff signoff-levels signoff-checks
-.PHONY: signoff-eco-levels signoff-eco-checks eco-touched
+.PHONY: handoff handoff-freeze handoff-release handoff-again views-check signoff signoff-levels
+.PHONY: signoff-checks signoff-eco-levels signoff-eco-checks eco-touched
 
-# $(call handoff_views,FOLDER,STREAM_VIEWS,STREAM_RESULTS,TOP_HANDOFF,TOP_BUILD)
+handoff_openroad = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_DIR=$(abspath $(1)) BUILD_DIR=$(abspath $(2)) \
+	TOP_FLOW_DIR=$(CURDIR)/$(TOP_FLOW) HANDOFF_DIR=$(abspath $(3)) openroad -exit -no_init -threads $(TOP_CORES)
+
+# $(call handoff_views,FOLDER,STREAM_MAKE,STREAM_VIEWS,STREAM_RESULTS,TOP_BUILD)
 define handoff_views
-	rm -rf $(1) && mkdir -p $(1)/ceg_stream $(1)/pemba_ceg
-	cp $(2)/ceg_stream.lef $(2)/ceg_stream_ss.lib $(2)/ceg_stream_tt.lib $(2)/ceg_stream_ff.lib \
-		$(2)/ceg_stream.v $(2)/ceg_stream.spef $(2)/ceg_stream.sdc $(1)/ceg_stream/
-	cp $(3)/6_final.gds $(1)/ceg_stream/ceg_stream.gds
-	openroad -python -exit scripts/pin_order.py $(3)/6_final.odb $(1)/ceg_stream/ceg_stream_pins.txt
-	cp $(4)/pemba_ceg.lef $(4)/pemba_ceg_ss.lib $(4)/pemba_ceg_tt.lib $(4)/pemba_ceg_ff.lib \
-		$(4)/pemba_ceg.v $(4)/pemba_ceg.spef $(4)/pemba_ceg.sdc $(1)/pemba_ceg/
-	cp $(5)/6_final.gds $(1)/pemba_ceg/pemba_ceg.gds
+	rm -rf $(1) $(1).work && mkdir -p $(1)/ceg_stream $(1)/pemba_ceg $(1).work
+	$(2) STREAM_VIEWS=$(abspath $(1).work/ceg_stream) ceg_stream-views
+	for view in ceg_stream.lef ceg_stream_ss.lib ceg_stream_tt.lib ceg_stream_ff.lib; do \
+		cmp $(1).work/ceg_stream/$$view $(3)/$$view || exit 1; \
+	done
+	cp $(1).work/ceg_stream/ceg_stream.lef $(1).work/ceg_stream/ceg_stream_ss.lib $(1).work/ceg_stream/ceg_stream_tt.lib \
+		$(1).work/ceg_stream/ceg_stream_ff.lib $(1).work/ceg_stream/ceg_stream.v $(1)/ceg_stream/
+	$(PYTHON) scripts/reproducible_view.py $(1).work/ceg_stream/ceg_stream.spef $(1)/ceg_stream/ceg_stream.spef
+	$(PYTHON) scripts/reproducible_view.py $(1).work/ceg_stream/ceg_stream.sdc $(1)/ceg_stream/ceg_stream.sdc
+	$(PYTHON) scripts/reproducible_view.py $(4)/6_final.gds $(1)/ceg_stream/ceg_stream.gds
+	openroad -python -exit scripts/pin_order.py $(4)/6_final.odb $(1)/ceg_stream/ceg_stream_pins.txt
+	$(call handoff_openroad,$(3),$(5),$(1).work/pemba_ceg) $(TOP_FLOW)/handoff.tcl > $(1).work/handoff.log 2>&1
+	cp $(1).work/pemba_ceg/pemba_ceg.lef $(1).work/pemba_ceg/pemba_ceg.v $(1)/pemba_ceg/
+	$(PYTHON) scripts/reproducible_view.py $(1).work/pemba_ceg/pemba_ceg.spef $(1)/pemba_ceg/pemba_ceg.spef
+	$(PYTHON) scripts/reproducible_view.py $(1).work/pemba_ceg/pemba_ceg.sdc $(1)/pemba_ceg/pemba_ceg.sdc
+	$(PYTHON) scripts/reproducible_view.py $(5)/6_final.gds $(1)/pemba_ceg/pemba_ceg.gds
 	openroad -python -exit scripts/pin_order.py $(5)/6_final.odb $(1)/pemba_ceg/pemba_ceg_pins.txt
+	scripts/views.sh write $(1) $(1).work/views
 	cd $(1) && sha256sum */* > SHA256SUMS
 endef
 
-handoff-freeze: pemba_ceg-handoff $(TOP_BUILD)/6_final.gds
-	$(call handoff_views,$(HANDOFF)/freeze,$(STREAM_VIEWS),$(STREAM_RESULTS),$(TOP_HANDOFF),$(TOP_BUILD))
+handoff-freeze:
+	$(call handoff_views,$(HANDOFF)/freeze,$(MAKE),$(STREAM_VIEWS),$(STREAM_RESULTS),$(TOP_BUILD))
 
 handoff-release:
-	$(call handoff_views,$(HANDOFF)/release,$(ECO_STREAM_BUILD)/views,$(ECO_STREAM_RESULTS),$(ECO_TOP_HANDOFF),$(ECO_TOP_BUILD))
+	$(call handoff_views,$(HANDOFF)/release,$(ECO_STREAM_MAKE),$(ECO_STREAM_BUILD)/views,$(ECO_STREAM_RESULTS),$(ECO_TOP_BUILD))
 
 handoff: handoff-freeze handoff-release
+
+# a second hand-off from the same databases, which must give the same checksums
+handoff-again:
+	$(MAKE) HANDOFF=$(HANDOFF_AGAIN) handoff
+	cmp $(HANDOFF)/freeze/SHA256SUMS $(HANDOFF_AGAIN)/freeze/SHA256SUMS
+	cmp $(HANDOFF)/release/SHA256SUMS $(HANDOFF_AGAIN)/release/SHA256SUMS
+	@echo "handoff-again: PASS, the checksums of both hand-offs are equal"
+
+# both levels' views against the timing of the same context, at every corner
+views-check:
+	scripts/views.sh check $(HANDOFF)/release build/checks/views/release
+	scripts/views.sh check $(HANDOFF)/freeze build/checks/views/freeze
 
 # Every level from a clean checkout to GDS, the freeze and then its ECO, sign-off of all four
 # configurations and the own checks. The partition's stages from the tree on rerun whatever their
@@ -141,11 +174,11 @@ signoff:
 	$(MAKE) pemba_ceg_eco
 	$(MAKE) handoff
 	$(MAKE) -j 2 signoff-levels signoff-eco-levels
-	$(MAKE) -j 2 -k signoff-checks signoff-eco-checks
+	$(MAKE) -j 2 -k signoff-checks signoff-eco-checks views-check handoff-again
 
 .PHONY: signoff-top-freeze
 signoff-top-freeze:
-	$(MAKE) pemba_ceg-final pemba_ceg-handoff
+	$(MAKE) pemba_ceg-final
 
 # The top's levels check reads the partition's run, so the partition goes first. Each run is a
 # release run, which runs every check and allows nothing open.
@@ -161,13 +194,14 @@ signoff-eco-levels:
 
 signoff-checks: scan-shift-stream scan-shift-top flat-timing targets
 
-# the own checks on the ECO databases, the four-state check on the ECO RTL and the count of
-# touched instances
+# the own checks on the ECO databases, the four-state check and the pam4 run with port monitors
+# on the ECO RTL, and the count of touched instances
 signoff-eco-checks: eco-touched
 	$(MAKE) CHECKS_STREAM_ODB=$(ECO_STREAM_RESULTS)/6_final.odb CHECKS_TOP_ODB=$(ECO_TOP_BUILD)/6_final.odb \
 		CHECKS_STREAM_SIGNOFF=build/signoff/ceg_stream_eco CHECKS_TOP_SIGNOFF=build/signoff/pemba_ceg_eco \
 		CHECKS_DIR=build/checks/eco signoff-checks
 	XCHECK_DIR=build/checks/eco/xcheck XCHECK_RTL=$(ECO_SRC)/rtl scripts/xcheck.sh
+	scripts/pam4_ports.sh $(ECO_SRC) build/checks/eco/pam4_ports
 
 eco-touched:
 	openroad -python -exit scripts/eco_touched.py $(STREAM_RESULTS)/6_final.odb $(ECO_STREAM_RESULTS)/6_final.odb \

@@ -68,7 +68,7 @@ pemba_ceg_eco-start:
 		openroad -exit -no_init flow/pemba_ceg_eco/abstract.tcl > $(ECO_TOP_BUILD)/logs/6_abstract.log 2>&1
 
 pemba_ceg_eco-final:
-	$(ECO_TOP_MAKE) -o $(ECO_TOP_BUILD)/6_final.odb -o $(ECO_TOP_BUILD)/1_synth.v pemba_ceg-final pemba_ceg-handoff
+	$(ECO_TOP_MAKE) -o $(ECO_TOP_BUILD)/6_final.odb -o $(ECO_TOP_BUILD)/1_synth.v pemba_ceg-final
 
 pemba_ceg_eco: pemba_ceg_eco-start
 	$(MAKE) pemba_ceg_eco-final

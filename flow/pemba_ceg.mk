@@ -1,6 +1,6 @@
 # pemba_ceg top-level flow, included from the top Makefile
 #   make pemba_ceg-synth pemba_ceg-floorplan pemba_ceg-place pemba_ceg-cts pemba_ceg-grt
-#   make pemba_ceg-route pemba_ceg-final pemba_ceg-handoff pemba_ceg-signoff
+#   make pemba_ceg-route pemba_ceg-final pemba_ceg-signoff
 #   make pemba_ceg-report pemba_ceg-image pemba_ceg-early pemba_ceg-trial-views
 # TOP_RTL replaces the design description's file list, and TOP_BUILD moves a bring-up run.
 # STREAM_VIEWS=build/pemba_ceg/views runs the top on the trial views of the placed partition.
@@ -13,7 +13,6 @@ TOP_FLOW = flow/pemba_ceg
 TOP_LOGS = $(TOP_BUILD)/logs
 TOP_REPORTS = $(TOP_BUILD)/reports
 TOP_RECORDS = $(TOP_BUILD)/records
-TOP_HANDOFF = $(TOP_BUILD)/handoff
 TOP_SYNTH = $(TOP_BUILD)/synth/results/asap7/pemba_ceg/base
 
 # the routed partition: its hand-off views, GDS and final database
@@ -50,7 +49,7 @@ TOP_STAGE_DEPS = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/pemba_ceg.sdc $(STREAM_VIEWS)/
 TOP_CORNER_DEPS = $(TOP_STAGE_DEPS) $(STREAM_VIEWS)/ceg_stream_ff.lib
 
 .PHONY: pemba_ceg-trial-views pemba_ceg-synth pemba_ceg-floorplan pemba_ceg-place pemba_ceg-cts
-.PHONY: pemba_ceg-grt pemba_ceg-route pemba_ceg-final pemba_ceg-handoff pemba_ceg-signoff
+.PHONY: pemba_ceg-grt pemba_ceg-route pemba_ceg-final pemba_ceg-signoff
 .PHONY: pemba_ceg-report pemba_ceg-image pemba_ceg-early pemba_ceg-clean
 
 pemba_ceg-trial-views: $(TRIAL_VIEWS)/ceg_stream.lef $(foreach corner,ss tt ff,$(TRIAL_VIEWS)/ceg_stream_$(corner).lib)
@@ -62,7 +61,6 @@ pemba_ceg-grt: $(TOP_BUILD)/5_1_grt.odb
 pemba_ceg-route: $(TOP_BUILD)/5_route.odb
 pemba_ceg-final: $(TOP_BUILD)/6_final.gds $(foreach corner,ss ff,$(TOP_REPORTS)/6_final_$(corner).rpt) \
 	$(TOP_REPORTS)/6_final.png
-pemba_ceg-handoff: $(TOP_HANDOFF)/pemba_ceg.lef $(foreach corner,ss tt ff,$(TOP_HANDOFF)/pemba_ceg_$(corner).lib)
 pemba_ceg-report: $(foreach mode,func shift flow,$(TOP_REPORTS)/3_place_$(mode).rpt)
 pemba_ceg-image: $(TOP_REPORTS)/3_place.png
 
@@ -162,14 +160,6 @@ $(TOP_REPORTS)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/image.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_FILE=$(abspath $@) $(TOP_OPENROAD) $(TOP_FLOW)/image.tcl \
 		> $(TOP_LOGS)/6_image.log 2>&1
-
-# hand-off views, each corner in a session of its own
-$(TOP_HANDOFF)/pemba_ceg_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/handoff.tcl
-	HANDOFF_CORNER=$$(echo $* | tr a-z A-Z) HANDOFF_DIR=$(abspath $(TOP_HANDOFF)) \
-		$(TOP_OPENROAD) $(TOP_FLOW)/handoff.tcl > $(TOP_LOGS)/7_handoff_$*.log 2>&1
-
-$(TOP_HANDOFF)/pemba_ceg.lef: $(TOP_HANDOFF)/pemba_ceg_ss.lib
-	test -s $@ && touch $@
 
 # full sign-off of the top, after the partition's own
 pemba_ceg-signoff:

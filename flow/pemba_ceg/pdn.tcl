@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # 9 um away and dropped 13 mV under the transmit bands.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 11.28 -offset 6.54
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# The M7 straps come in pairs, VDD west of VSS. Sign-off's grid model loads a partition at the
+# The M7 straps come in pairs, VSS west of VDD. Sign-off's grid model loads a partition at the
 # middle of each of its M6 supply pins, and with the nearest strap 3 to 7 um away the M6 pin
 # between them read 13.6 mV of drop. A pair therefore stands over the middle of every partition,
 # at a pitch that divides the distance between the west and east copies' middles.
