@@ -431,7 +431,14 @@ exact codeword, with no window:
   to that boundary plus four, and ``CODEWORDS`` the maps sent;
 * a start with ``ENABLE`` and ``PAM4`` in one write, arriving one cycle
   before, in or one cycle after the start decision, after which the first
-  codeword and every later one must be in PAM4 mode, bit for bit.
+  codeword and every later one must be in PAM4 mode, bit for bit;
+* a start with ``ENABLE`` alone and then a separate write that sets ``PAM4``
+  and keeps ``ENABLE``, arriving in the start block one cycle before, in or
+  one cycle after the deciding cycle of the first injected codeword, and the
+  same from a start with both bits and a write that clears ``PAM4``. The
+  predicted codeword, which is the first injected one or the one after it,
+  must be the first in the new mode, and every codeword is scored bit for bit
+  in its own mode.
 
 Last, with ``PAM4`` set and injection running, ``tx_in_sync`` is moved five
 times on each stream and the codewords of the new phase must keep PAM4 mode.
@@ -451,6 +458,63 @@ mutant and fault checks of the ECO partition with these sweeps (signoff's
 result as run r12: 28 of 30, 19 of 20 in control logic, and 5 of 5 faults.
 Its ``gatesim`` check, on the netlists of run r12, passed all 24 items with
 the sweeps.
+
+The start-block sweep came later. It fails on a copy of the ECO RTL in which
+a boundary loads ``pam4_mode`` only while ``injecting`` is set (``if
+(injecting) pam4_mode <= pam4_history[4];`` in ``ceg_output_stage``), so
+that the first injected codeword keeps the mode of the start. The whole
+``pam4`` run without this sweep passes on that copy. With it, the run fails
+at the first trial of either direction, for example with "stream 0, PAM4 = 1
+written in the start block of cycle 72625 to arrive -1 cycles from the
+deciding cycle of the boundary of cycle 72761: the codeword from cycle 72761
+shows PAM4 = 0 where the bench predicts 1". On the ECO RTL each row showed
+each direction at all three arrivals, and the ``pam4`` run took 1.61 s in
+signoff's bench check of the top ECO configuration, against 1.46 s before.
+With this sweep the ECO partition's ``gatesim`` check passed all 24 items,
+and its ``mutants`` and ``faults`` checks gave 28 of 30, 19 of 20 in control
+logic and 5 of 5 faults. The survivors are mutants 21, 22 and 92, whose
+readings are given above.
+
+The sweeps compare the boundary rule with the start rule, both seen from
+the AHB side, so a fault that moves both passes them. On a copy of the ECO
+RTL whose ``CTRL`` register loads on ``$past(ctrl_write)``, one cycle late,
+the whole ``pam4`` run passes, and so does ``edges``. The rule itself counts
+from ``cfg_valid`` at the partition, which only a reference into the design
+can see, and signoff's design check does not accept such a bench (its
+``bench/inside`` item failed on a version of this bench that read
+``dut.u_stream0.cfg_valid``). ``make pam4-ports`` therefore checks the rule
+on its own, with a copy of the ECO testbench that adds monitors on the ports
+of ``u_stream0`` and ``u_stream1`` (``eco/ports/pam4_ports_tb.patch``, on top
+of the ECO patches) and runs the ``pam4`` run in Verilator on the ECO RTL. It
+is a CI step and part of ``make signoff``. It takes the cycle of ``cfg_valid`` for
+every ``CTRL`` write, and the cycle of ``line_sync`` at the partition, which
+must come four cycles before the phase-0 image word (one cycle after the
+phase-0 word on ``tx_in_data`` on the south row, in the same cycle on the
+north row). For every switch that the sweeps show, the write must take
+effect at exactly the first boundary whose first image word is on
+``img_data`` 11 or more cycles after ``cfg_valid``. Since ``ENABLE`` is read
+in the cycle of ``line_sync``, a start must happen exactly when that cycle
+is 3 or more cycles after ``cfg_valid``. The copy fails unless each row has a ``PAM4``
+set, a ``PAM4`` clear, a stop and both start-block changes with the boundary
+10, 11 and 12 cycles after ``cfg_valid``, and starts with ``line_sync`` 2
+and 3 cycles after it.
+
+The copy passed on the ECO RTL, with the boundaries of the ``PAM4`` and stop
+sweeps 9 to 13 cycles after ``cfg_valid`` and those of the start block 10 to
+12. Before it was split off, the same bench also passed all 24 items of
+signoff's ``gatesim`` check on the ECO partition's synthesized and final
+netlists, in a run whose design check failed on the references. On the copy
+of the RTL with ``CTRL`` a cycle late it failed at every start with
+``line_sync`` 3 cycles after ``cfg_valid`` and at every write 11 cycles
+before its boundary, for example with "stream 0, ENABLE cleared to arrive 1
+cycles from the deciding cycle of the boundary of cycle 72978: cfg_valid in
+cycle 72968, the write takes effect at the boundary whose first image word
+is on img_data in cycle 73006 (38 cycles after cfg_valid), expected the
+first boundary 11 or more cycles after cfg_valid, with its first image word
+in cycle 72979". ``make pam4-ports PAM4_PORTS_RTL=...`` on that copy stops
+at its first start ("stream 1: cfg_valid of ENABLE and PAM4 in cycle 56570,
+line_sync at the partition 3 cycles later, and the stream missed that
+block").
 
 Five faults of the PAM4 logic are planted by signoff's ``faults`` check of
 the ECO partition (``signoff/ceg_stream_eco.toml``), and the bench catches
@@ -481,12 +545,16 @@ cycles. The check runs in CI.
 Known weaknesses
 ================
 
-* The sweeps of the ``pam4`` run check the four-cycle relation between the
-  start rule and the boundary rule, not the absolute 11 cycles from
-  ``cfg_valid``. A fault that moves both together, such as ``CTRL`` written a
-  cycle late, is not seen.
-* A start followed by a separate ``PAM4`` write in the start block is not
-  exercised. Across a realignment, only the codewords of the new phase are
+* The bench checks the boundary rule of the ``pam4`` run against the start
+  rule only, so a fault that moves both, such as ``CTRL`` written a cycle
+  late, passes signoff. The absolute 11 cycles from ``cfg_valid`` are checked
+  only by ``make pam4-ports``, on the RTL, so signoff's gate-level, mutant
+  and fault checks never see them.
+* The separate ``PAM4`` write in the start block is swept only around the
+  deciding cycle of the first injected codeword, on streams 0 and 1, after an
+  ``ENABLE`` write that is not timed to the cycle. A write around an earlier
+  boundary of the start block, which gives the same image either way, is not
+  swept. Across a realignment, only the codewords of the new phase are
   checked, because the spine masks those of the old phase.
 
 * The high word is tested across one carry out of bit 31 at a time, from a

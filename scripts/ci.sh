@@ -10,6 +10,7 @@ steps=(
     bench-stream
     bench-eco
     prove-eco
+    pam4-ports
     xcheck
     slots
     ceg_stream-synth
