@@ -8,11 +8,14 @@ clock ``clk`` at 1.0625 GHz (941 ps) and the fabric clock ``hclk`` at
 400 MHz, and uses the metal layers M1 to M7. M8 and M9 are free over the
 whole block.
 
-Measured figures come from the sign-off runs of the freeze, run r6 for the
-partition and run r8 for the top, which the clean rebuild of run r9
-reproduced. Each table names its run. The PAM4 value mode ECO keeps the
-outline, the pins and the macros, and the figures of its own sign-off runs
-are not in these tables (see `PAM4 value mode ECO`_).
+These notes describe the released design, which carries the PAM4 value mode
+ECO in all four partitions. Measured figures come from the ECO's sign-off
+runs, run r12 for the partition and run r13 for the top, which the release
+runs r15, r16 and r18 reproduced byte for byte, and the timing views from the
+hand-off of run r17. Each table names its run. The ECO keeps the outline, the
+pins and the macros, so most figures equal those of the freeze (runs r6 and
+r8), and the freeze's figure is given beside the release's only where the
+two differ.
 
 Outline and placement
 =====================
@@ -66,7 +69,7 @@ ports                                     edge   M5      M7      x (um)
 ``clk``                                   south          1       176.144
 ========================================  =====  ======  ======  ========================
 
-The north edge has 1,716 pins and the south edge 1,644 (run r8). Receive
+The north edge has 1,716 pins and the south edge 1,644 (run r13). Receive
 bits 0 to 399 lie over the west column and bits 400 to 799 over the east
 column. The partition's own pins are listed in *pemba-ceg interface*,
 section *Partition ports*: 400 receive pins on M5 on each of its north and
@@ -89,31 +92,29 @@ block's trees drive every register, the four partition clock pins and, in a
 partition, the macros. The views carry no source latency, so the chip's
 tree must deliver each clock to the pin early by the insertion delay below.
 
-The insertion delay is the mean clock arrival at the registers that the
-ports reach (1,620 on ``clk``, 85 on ``hclk``), from the clock pin. The
-figures come from the top's sign-off of the layout of run r8, in func mode.
-The same mean is the reference of every port budget (see `Port
-budgets`_).
+The insertion delay is that of the views' ``clock_tree_path`` arcs: the
+earliest and the latest nominal arrival, from the clock pin, at every
+register and macro clock pin of the block, in the spine and inside the four
+partitions. At TT the earliest ``clk`` sink is a spine register and the
+latest is a partition's histogram macro. The figures are for a rising edge
+at the pin, from the release views of run r17.
 
-=======  ==========  ========  ===========  ===========  ===========
-clock    pin         period    SS           TT           FF
-=======  ==========  ========  ===========  ===========  ===========
-clk      south, M7   941 ps    444.9 ps     324.6 ps     257.5 ps
-hclk     north, M7   2.5 ns    83.1 ps      59.3 ps      46.1 ps
-=======  ==========  ========  ===========  ===========  ===========
+=======  ==========  ========  =================  =================  =================
+clock    pin         period    SS                 TT                 FF
+=======  ==========  ========  =================  =================  =================
+clk      south, M7   941 ps    361.4 to 446.8 ps  276.7 to 346.6 ps  224.7 to 289.2 ps
+hclk     north, M7   2.5 ns    55.6 to 62.3 ps    41.8 to 47.5 ps    34.0 to 39.0 ps
+=======  ==========  ========  =================  =================  =================
 
-Those registers lie within 6.6 ps of the mean on ``clk`` and 1.9 ps on
-``hclk`` at every corner. The ``clock_tree_path`` arcs of the top's Liberty
-views do not agree with this table, so the chip's tree should be balanced on
-the figures above. On ``clk`` they read 105 to 123 ps at SS, 87 to 103 ps at
-TT and 78 to 92 ps at FF. Those are close to the table less the partitions'
-own insertion below (124, 91 and 73 ps), so the arcs appear to stop at the
-partitions' clock pins and leave out the delay inside the partitions. This
-reading rests on the figures alone.
+For a falling edge the ``clk`` figures are 400.1 to 487.1 ps at SS, 299.3
+to 370.7 ps at TT and 232.9 to 305.5 ps at FF. The freeze's views differ
+from these by at most 1.7 ps (the latest ``clk`` sink at 445.2, 345.3 and
+288.0 ps), because the ECO moved some of the partitions' clock wires and
+added hold buffers beside them (*PAM4 value mode as an ECO*).
 
-Inside the partition, ``clk`` reaches the registers of its ports 321.2 ps
-after its pin at SS, 233.4 ps at TT and 184.7 ps at FF (mean arrival, run
-r6). The top's tree taps the partition clock pins early by this delay, so
+Inside the partition, the views of ``ceg_stream`` give 237.9 to 304.4 ps at
+SS, 178.1 to 228.9 ps at TT and 144.1 to 186.4 ps at FF from its clock pin.
+The top's tree taps the partition clock pins early by about this delay, so
 that the partitions' registers and the spine's are clocked together.
 
 In scan shift both clocks run at 10 ns.
@@ -144,8 +145,10 @@ minimum lengths are in *pemba-ceg codeword error generator*, section
 Port budgets
 ============
 
-Every budget counts from the mean clock arrival at the block's registers,
-not from the clock pin. The minimum delay of every port is 0. Inputs are
+Every budget counts from the mean clock arrival at the registers that the
+ports reach, not from the clock pin. The views' arcs already include the
+clock's way to those registers, so the chip can time the ports from the
+views alone. The minimum delay of every port is 0. Inputs are
 driven by a ``BUFx2_ASAP7_75t_R`` and outputs loaded with 4 fF.
 
 ==========================  ======  ====================  ====================
@@ -232,14 +235,14 @@ level's own pins, so a drop in the chip's grid comes on top of them.
 ==============  ======  ==============================  ======
 level           limit   measured                        run
 ==============  ======  ==============================  ======
-``ceg_stream``  1.5%    1.44% (VSS, 10.1 mV)            r6
-``pemba_ceg``   1.5%    1.01% (VDD, 7.05 mV)            r8
+``ceg_stream``  1.5%    1.44% (VSS, 10.1 mV)            r12
+``pemba_ceg``   1.5%    1.01% (VDD, 7.05 mV)            r13
 ==============  ======  ==============================  ======
 
 The partition's worst drop is at the histogram macro. The sign-off power
-at TT on the testbench's worst-case workload is 54.77 mW for a partition
-(run r6) and 239.98 mW for the whole block with its four partitions
-(run r8).
+at TT on the testbench's worst-case workload is 54.83 mW for a partition
+(run r12, 54.77 mW at the freeze) and 240.23 mW for the whole block with
+its four partitions (run r13, 239.98 mW at the freeze).
 
 Scan and test
 =============
@@ -248,18 +251,18 @@ Every flop is a scan flop (SDFH). The top has 20 chains, each between
 ``scan_in[n]`` and ``scan_out[n]`` at the south edge, and shares one
 ``scan_en``. No chain mixes clocks.
 
-=========  ============================  ======  ======
+=========  ============================  ======  ===========================
 chains     through                       clock   flops
-=========  ============================  ======  ======
-0 to 15    partitions, stream ``s`` on   clk     1,877
-           ``4s`` to ``4s + 3``
+=========  ============================  ======  ===========================
+0 to 15    partitions, stream ``s`` on   clk     1,877, and 1,886 on chain
+           ``4s`` to ``4s + 3``                  ``4s + 2``
 16 to 18   spine                         clk     1,462
 19         spine                         hclk    107
-=========  ============================  ======  ======
+=========  ============================  ======  ===========================
 
 The chain lengths are those that the scan shift check traced on the
-layouts of runs r6 and r8. The ECO adds nine flops to one chain of each
-partition. SDFH has only a QN output, so every stage holds the inverse of
+layouts of runs r12 and r13. The ECO added nine flops to the third chain of
+each partition, which has 1,877 at the freeze like the others. SDFH has only a QN output, so every stage holds the inverse of
 the one before it, and patterns must follow the netlist's chains. The
 clock gates take ``scan_en`` on their SE input, so every clock runs during
 shift.
@@ -328,6 +331,82 @@ SDC                         ``ceg_stream.sdc``                   ``pemba_ceg.sdc
 pin order                   ``ceg_stream_pins.txt``              ``pemba_ceg_pins.txt``
 ==========================  ===================================  ===================================
 
-The top's GDS includes the partitions. The Liberty views are timing
-models of the routed layouts with their trees' network latency, written one
-corner a session so that each view keeps its own corner's delays.
+The top's GDS includes the partitions. The netlists and SPEF files are
+those that sign-off reads: the flow's extraction and sign-off's own give the
+same SPEF apart from its date line. Every view is written anew from the final
+databases by ``make handoff``, with the dates in the GDS and the SPEF cleared
+and the SDC's freely ordered derate lines sorted
+(``scripts/reproducible_view.py``), so two hand-offs of the same databases
+have the same checksums (``make handoff-again``).
+
+Timing views
+------------
+
+The Liberty views are timing models written by OpenSTA's
+``write_timing_model``, one corner a session, in func mode, with no driving
+cell on the clock pins and no source latency. The top's views are written
+from the flat context of its hand-off (``scripts/views.sh``): the top's
+netlist with the partition's netlist under ``u_stream0`` to ``u_stream3``,
+each with its SPEF. Their arcs therefore run from the top's pins to the
+registers inside the partitions, and their ``clock_tree_path`` arcs end at
+the partitions' registers and macros. The top's data ports have no driving
+cell in its views, and the partition's data ports keep the
+``BUFx2_ASAP7_75t_R`` that the top's own flow has read since the freeze.
+
+The views are nominal. ``write_timing_model`` sets the SDC's derates aside,
+the 5% on-chip variation and the macros' 10% alike, so the chip's timer must
+apply its own. It derates the clock-to-output arcs like any cell delay, but
+not the setup and hold constraints, which hold the data and clock paths
+inside the block. Timed with the block's 5% of on-chip variation, the worst
+constraint of each group is larger than the view's by the figures below
+(release views, run r17), and the chip should allow for them at these
+ports.
+
+=============  =================  =================  =================
+top ports      SS setup, hold     TT setup, hold     FF setup, hold
+=============  =================  =================  =================
+``tx_in_*``    34.7, 25.2 ps      24.7, 18.5 ps      19.1, 14.8 ps
+``rx_in_*``    33.2, 26.6 ps      24.2, 20.5 ps      19.3, 16.9 ps
+``ahb_*``      13.3, 5.8 ps       9.2, 4.2 ps        6.9, 3.2 ps
+``scan_*``     10.3, 28.9 ps      7.5, 21.8 ps       6.0, 17.9 ps
+=============  =================  =================  =================
+
+The same holds for the partition's views inside the top's own hierarchical
+timing, which is why flat timing, with the variation on every path, is the
+judge of the top.
+
+A view also gives each output a single clock-to-output arc, from its latest
+path, which the chip's timer takes for the earliest arrival too. The
+earliest nominal arrival of each group is earlier than the view's arc by the
+figures below (run r17), before any variation, and the chip should allow for
+them in hold checks at its own registers behind these pins.
+
+==============  ========  ========  ========
+top ports       SS        TT        FF
+==============  ========  ========  ========
+``tx_out_*``    17.5 ps   11.8 ps   8.6 ps
+``rx_out_*``    18.6 ps   13.2 ps   9.9 ps
+``ahb_*``       9.2 ps    5.6 ps    3.8 ps
+``scan_out``    15.9 ps   9.9 ps    7.1 ps
+==============  ========  ========  ========
+
+``make views-check`` compares each view with the timing of the context that
+it was written from, at every corner (``scripts/check_views.py``): each
+clock's earliest and latest nominal insertion, for both edges, and the worst
+setup and hold constraint and latest clock-to-output delay of each port
+group of the top (``tx_in``, ``tx_out``, ``rx_in``, ``rx_out``, ``ahb``,
+``scan``) and of the partition (receive in and out, spine in and out, scan).
+The timing is
+nominal too, with a delay of 0 at every port on its own clock and 4 fF on
+every output. An output's tables in a view run over the whole net's
+capacitance, so they are read at 4 fF plus the pin's own capacitance, which
+stands for the wire inside the block. The bound is 2 ps, except 4 ps on the
+top's ``tx_out`` delays: these pins are reached from the R4 flops' output
+buffers through wires of up to 17 fF, whose resistance a view cannot carry,
+and the views read 1.7 to 2.9 ps early there. In run r17 both levels' views
+agreed within these bounds at SS, TT and FF, at the freeze and at the
+release, and the insertion agreed within 0.01 ps. The top's views of
+release 1.0, written on the partitions' views, failed the same check. Their
+``clock_tree_path`` arcs were 77.6 to 122.7 ps against 224.7 to 487.1 ps
+over the three corners, and their receive and scan arcs were 12 to 28 ps
+off.

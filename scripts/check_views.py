@@ -25,6 +25,7 @@ GROUPS = {
     },
 }
 KINDS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "output"}
+ARCS = ("setup", "hold", "output", "output_min")
 
 
 class Group:
@@ -147,6 +148,10 @@ def read_view(path, level, load):
                 if name in tables:
                     value = table_value(tables[name], net_load)
                     worst[(group, kind)] = max(worst.get((group, kind), value), value)
+                    # A view has one clock-to-output arc, which stands for the earliest arrival too.
+                    if kind == "output":
+                        earliest = worst.get((group, "output_min"), value)
+                        worst[(group, "output_min")] = min(earliest, value)
     return worst, clocks
 
 
@@ -167,7 +172,7 @@ def read_figures(path, level, corner):
         if fields[0] == "clock" and len(fields) == 5 and target is worst:
             clocks[(fields[1], fields[2], "min")] = float(fields[3])
             clocks[(fields[1], fields[2], "max")] = float(fields[4])
-        elif len(fields) == 3 and fields[0] in GROUPS[level] and fields[1] in KINDS.values():
+        elif len(fields) == 3 and fields[0] in GROUPS[level] and fields[1] in ARCS:
             if fields[2] != "none":
                 target[(fields[0], fields[1])] = float(fields[2])
         else:
@@ -204,10 +209,10 @@ def main():
     print(f"check_views: {arguments.level} {arguments.corner}, view {arguments.view}")
     print("  The view is nominal, and so is the timing that it is compared with. The last column is the")
     print("  timing with the SDC's on-chip variation, which the view leaves to the level above.")
-    print(f"  {'group':<10} {'arc':<8} {'view ps':>10} {'timing ps':>10} {'difference':>10}  {'state':<24} {'with OCV':>9}")
+    print(f"  {'group':<10} {'arc':<10} {'view ps':>10} {'timing ps':>10} {'difference':>10}  {'state':<24} {'with OCV':>9}")
     rows = []
     for group in GROUPS[arguments.level]:
-        for kind in ("setup", "hold", "output"):
+        for kind in ARCS:
             rows.append((group, kind, view.get((group, kind)), timed.get((group, kind)),
                          bounds.get(group, arguments.bound), timed_ocv.get((group, kind))))
     clock_names = sorted({key[0] for key in timed_clocks})
@@ -223,6 +228,13 @@ def main():
     for name, kind, in_view, in_timing, bound, with_ocv in rows:
         if in_view is None and in_timing is None:
             continue
+        if kind == "output_min" and in_view is not None and in_timing is not None:
+            # write_timing_model gives an output one arc, from its latest path, so the earliest
+            # arrival is shown for the notes and not judged.
+            ocv = f"{with_ocv:.2f}" if with_ocv is not None else ""
+            print(f"  {name:<10} {kind:<10} {in_view:>10.2f} {in_timing:>10.2f} {in_view - in_timing:>+10.2f}"
+                  f"  {'not judged, one arc':<24} {ocv:>9}")
+            continue
         if in_view is None or in_timing is None:
             state = "FAIL, only in the " + ("timing" if in_view is None else "view")
             failed += 1
@@ -233,8 +245,9 @@ def main():
             failed += state != "ok"
         show = [f"{value:.2f}" if value is not None else "none" for value in (in_view, in_timing)]
         ocv = f"{with_ocv:.2f}" if with_ocv is not None else ""
-        print(f"  {name:<10} {kind:<8} {show[0]:>10} {show[1]:>10} {difference:>10}  {state:<24} {ocv:>9}")
-    checked = sum(1 for row in rows if row[2] is not None or row[3] is not None)
+        print(f"  {name:<10} {kind:<10} {show[0]:>10} {show[1]:>10} {difference:>10}  {state:<24} {ocv:>9}")
+    checked = sum(1 for row in rows if (row[2] is not None or row[3] is not None)
+                  and not (row[1] == "output_min" and row[2] is not None and row[3] is not None))
     verdict = "PASS" if failed == 0 else "FAIL"
     print(f"check_views: {arguments.level} {arguments.corner} {verdict}, {checked - failed} of {checked} within bounds")
     return 0 if failed == 0 else 1

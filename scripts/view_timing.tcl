@@ -54,7 +54,7 @@ puts $figures "level $view_level corner $view_corner"
 
 # A setup constraint is the data arrival less the capture clock's latency plus the register's
 # setup time, a hold constraint the latency less the arrival plus the hold time, and a
-# clock-to-output delay the data arrival at the output.
+# clock-to-output delay the latest and the earliest data arrival at the output.
 proc port_figures {figures grouped label} {
     foreach {group ports} $grouped {
         set inputs [get_ports -quiet -filter "direction == input" $ports]
@@ -74,16 +74,19 @@ proc port_figures {figures grouped label} {
             }
             puts $figures "$label$group $kind [expr {$worst eq "" ? "none" : [ps $worst]}]"
         }
-        set worst ""
-        if {[llength $outputs]} {
-            foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1] {
-                set arrival [$path data_arrival_time]
-                if {$worst eq "" || $arrival > $worst} {
-                    set worst $arrival
+        foreach side {max min} {
+            set kind [dict get {max output min output_min} $side]
+            set worst ""
+            if {[llength $outputs]} {
+                foreach path [find_timing_paths -to $outputs -path_delay $side -group_path_count 1] {
+                    set arrival [$path data_arrival_time]
+                    if {$worst eq "" || ($side eq "max" ? $arrival > $worst : $arrival < $worst)} {
+                        set worst $arrival
+                    }
                 }
             }
+            puts $figures "$label$group $kind [expr {$worst eq "" ? "none" : [ps $worst]}]"
         }
-        puts $figures "$label$group output [expr {$worst eq "" ? "none" : [ps $worst]}]"
     }
 }
 

@@ -33,14 +33,20 @@ ECO's count of touched instances. The databases of r15 equal those of runs
 r6, r8, r12 and r13 byte for byte, and the figures below name those runs.
 The pending list (`signoff/pending`) is empty.
 
-The commits after d8ca2dc add verification only: cycle-exact PAM4, stop,
-start and realignment sweeps in the ECO testbench's `pam4` run, and a proof
-that the ECO partition's surviving control mutant leaves the image
-unchanged (`make prove-eco`, with its make target and CI step). They change
-no RTL, flow script or sign-off configuration. A second `make signoff`, on a
-clean clone of ec2906b, which holds them (run r16), gave the same four
-SIGNOFF PASS and passing own checks with the same databases. Later commits
-change only documents.
+The commits after d8ca2dc change no RTL, layout or sign-off configuration,
+and the databases stay those of r15. They add verification: cycle-exact
+PAM4, stop, start and realignment sweeps in the ECO testbench's `pam4` run,
+a separate `PAM4` write in the start block, the same run with monitors on
+the partitions' ports (`make pam4-ports`), which times every `CTRL` write
+from `cfg_valid`, and a proof that the ECO partition's surviving control
+mutant leaves the image unchanged (`make prove-eco`). They correct the
+hand-off: the top's Liberty views are now written from the flat context, so
+that their clock insertion reaches the registers inside the partitions, a
+check compares every view with the timing of its context (run r17), and two
+hand-offs of the same databases have the same checksums. The integration
+notes now give the released design's figures. A second `make signoff`, on a
+clean clone of ec2906b (run r16), gave the same four SIGNOFF PASS and
+passing own checks with the same databases.
 
 | target | required | freeze | release (PAM4 ECO) | state |
 |---|---|---|---|---|
@@ -75,6 +81,14 @@ timing, power and IR drop through them are estimates. The DRC deck reads a
 sample of windows (36 of 150 in the partition, 144 of 720 at the top). Two
 more draws in the ECO partition (`--seed 2` and `3`) and one at the ECO top
 (`--seed 2`) also passed, which still leaves windows unread.
+The Liberty views are nominal, as OpenSTA's `write_timing_model` writes
+them: their setup and hold constraints leave out the 5% on-chip variation
+inside the block (up to 35 ps at the top's ports at SS), and each output
+has one clock-to-output arc, from its latest path (up to 18.6 ps later than
+the earliest at SS). The integration notes give both per port group, for the
+chip to allow for. The `cfg_valid` timing of the PAM4 mode is checked on the
+RTL only, by `make pam4-ports`, because sign-off's bench may not reach into
+the design.
 Known weaknesses of the testbench are listed in the verification notes, and
 the records in `runs/` (`closure_freeze.rst`, `closure_eco.rst`) give what
 failed on the way and what went unchecked.
@@ -84,7 +98,7 @@ failed on the way and what went unchecked.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of the frozen design, one module per file: `ceg_*` is the partition, `pemba_*` the top |
-| `eco/` | the PAM4 ECO's patches of the RTL, the reference model and the testbench, applied to a copy by `make eco-src` |
+| `eco/` | the PAM4 ECO's patches of the RTL, the reference model and the testbench, applied to a copy by `make eco-src`, and in `eco/ports/` the port monitors of `make pam4-ports` |
 | `models/` | simulation models of the three SRAM macros, written from their LEF and Liberty pins |
 | `model/` | the bit-exact Python reference model and the generator of the golden cases |
 | `tb/` | the self-checking top-level testbench |
@@ -114,6 +128,9 @@ each step below and ends with a line `ci: N passed, M failed`:
   lock,design,bench` of the ECO top configuration;
 * `make prove-eco`: the proof that the ECO partition's one surviving mutant
   in control logic leaves the image unchanged (SymbiYosys, `abc pdr`);
+* `make pam4-ports`: the ECO testbench's `pam4` run with monitors on two
+  partitions' ports, which times every `CTRL` write from `cfg_valid` at the
+  partition (Verilator, on the ECO RTL);
 * `make xcheck` and `make slots`: the four-state reset check and the
   three-against-four slots check;
 * the partition's flow through global placement, `scripts/check_floorplan.py`
@@ -125,8 +142,12 @@ freeze and then its ECO (`make ceg_stream_eco`, `make pemba_ceg_eco`), runs
 `signoff run` on all four configurations and runs the project's own checks
 on both: scan shift through every chain, flat timing of both levels in all
 four placed contexts with the sign-off parasitics, the targets that
-`signoff` does not measure, the four-state check of the ECO RTL, and the
-count of instances that the ECO touched. `make handoff` writes the views of
-both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin
-order, with checksums) for the release in `build/handoff/release` and for
-the freeze in `build/handoff/freeze`.
+`signoff` does not measure, the four-state check and `pam4-ports` on the ECO
+RTL, the count of instances that the ECO touched, the check of the hand-off
+views and a second hand-off. `make handoff` writes the views of both levels
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order, with
+checksums) anew from the final databases, for the release in
+`build/handoff/release` and for the freeze in `build/handoff/freeze`.
+`make views-check` compares every Liberty view with the timing of the
+context that it was written from, at every corner, and `make handoff-again`
+writes a second hand-off and compares the checksums.
