@@ -26,4 +26,5 @@ r14    all four    make signoff     +44.1    0       +4.6 FF   0           0    
 r15    all four    make signoff     +44.1    0       +4.6 FF   0           0      release 1.0, as r14 (PASS)
 r16    all four    make signoff     +44.1    0       +4.6 FF   0           0      ec2906b, as r15 (PASS)
 r17    both        hand-off views   +44.1    0       +4.6 FF   0           0      r15's databases, views checked
+r18    all four    make signoff     +44.1    0       +4.6 FF   0           0      release 1.0.1, as r15 (PASS)
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================

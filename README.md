@@ -10,7 +10,7 @@ the maps into a 200-bit error image. The top level, `pemba_ceg`, places four
 partitions around a spine that XORs the images into the line and holds the
 AHB-Lite register slave. The design is in ASAP7.
 
-Release 1.0 is the design at the RTL freeze with the PAM4 value mode added
+Release 1.0.1 is the design at the RTL freeze with the PAM4 value mode added
 as an ECO in all four partitions: with `CTRL` bit 2 set, an errored symbol
 flips exactly one bit in each Gray-coded two-bit PAM4 symbol that it
 disturbs.
@@ -19,34 +19,40 @@ disturbs.
 
 ## Status
 
-Release 1.0 is commit d8ca2dc. The RTL was frozen at commit 49835fc, and
+Release 1.0.1 is commit 1329a15. The RTL was frozen at commit 49835fc, and
 both levels of the freeze and of the PAM4 ECO are routed, streamed to GDS and
-signed off. One uninterrupted `make signoff` on a clean clone of d8ca2dc
-(run r15, 2 h 28 min) rebuilt every level to GDS, freeze and ECO, wrote the
-hand-off views and ran `signoff run --release` on all four configurations:
-SIGNOFF PASS for `ceg_stream`, `pemba_ceg`, `ceg_stream_eco` and
-`pemba_ceg_eco`, under the specification's limits, which carry the outlines
-at the freeze, and with the ECO's `[frozen]` tables. The project's own checks
-passed on both: flat timing in all four placed contexts, scan shift through
-every chain, the targets below, the four-state check of the ECO RTL and the
-ECO's count of touched instances. The databases of r15 equal those of runs
-r6, r8, r12 and r13 byte for byte, and the figures below name those runs.
-The pending list (`signoff/pending`) is empty.
+signed off. One uninterrupted `make signoff` on a clean clone of 1329a15
+(run r18, 2 h 52 min) rebuilt every level to GDS, freeze and ECO, wrote the
+hand-off views twice, with equal checksums, and ran `signoff run --release`
+on all four configurations: SIGNOFF PASS for `ceg_stream`, `pemba_ceg`,
+`ceg_stream_eco` and `pemba_ceg_eco`, under the specification's limits,
+which carry the outlines at the freeze, and with the ECO's `[frozen]`
+tables. The project's own checks passed on both: flat timing in all four
+placed contexts, scan shift through every chain, the targets below, the
+four-state check and the `cfg_valid` timing of the ECO RTL, the ECO's count
+of touched instances, and the check of every Liberty view against the timing
+of its context. The databases of r18 equal those of release 1.0 (commit
+d8ca2dc, run r15) and of runs r6, r8, r12 and r13 byte for byte, and the
+figures below name those runs. The pending list (`signoff/pending`) is
+empty.
 
-The commits after d8ca2dc change no RTL, layout or sign-off configuration,
-and the databases stay those of r15. They add verification: cycle-exact
-PAM4, stop, start and realignment sweeps in the ECO testbench's `pam4` run,
-a separate `PAM4` write in the start block, the same run with monitors on
-the partitions' ports (`make pam4-ports`), which times every `CTRL` write
-from `cfg_valid`, and a proof that the ECO partition's surviving control
-mutant leaves the image unchanged (`make prove-eco`). They correct the
-hand-off: the top's Liberty views are now written from the flat context, so
-that their clock insertion reaches the registers inside the partitions, a
-check compares every view with the timing of its context (run r17), and two
-hand-offs of the same databases have the same checksums. The integration
-notes now give the released design's figures. A second `make signoff`, on a
-clean clone of ec2906b (run r16), gave the same four SIGNOFF PASS and
-passing own checks with the same databases.
+Release 1.0.1 changes no RTL, layout or sign-off configuration against
+release 1.0. It changes the hand-off, the notes and the tests:
+
+* The top's Liberty views are written from the flat context of both levels'
+  netlists and SPEF, so that their clock insertion reaches the registers
+  inside the partitions and their receive and scan arcs follow the real
+  paths. `make views-check` compares every view with the timing of its
+  context at every corner, and fails on the views of release 1.0 (run r17).
+* Every hand-off view is written anew from the databases, with its dates
+  cleared and its free orders sorted, so two hand-offs give the same
+  checksums.
+* The integration notes give the released design's figures, with the
+  freeze's beside them where they differ, and the views' insertion.
+* The ECO testbench's `pam4` run sweeps a separate `PAM4` write in the start
+  block, and `make pam4-ports` times every `CTRL` write from `cfg_valid` at
+  the partition. The cycle-exact sweeps of the `pam4` run and `make
+  prove-eco`, which came after d8ca2dc (run r16), are part of 1.0.1 too.
 
 | target | required | freeze | release (PAM4 ECO) | state |
 |---|---|---|---|---|
@@ -62,7 +68,7 @@ passing own checks with the same databases.
 | instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | met |
 | outline, pins, pin order, macro placement kept by the ECO | unchanged | | 0 changes at both levels, the abstract equal | met |
 | scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15) | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15, r18) | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | met |
 | RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | met |
 | DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | pass at both levels | met |
 | cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791; routed 35,547, 16,693 and 158,881 | above the estimate |
