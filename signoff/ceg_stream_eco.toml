@@ -7,6 +7,12 @@ synth = "build/ceg_stream_eco/results/asap7/ceg_stream/base/1_2_yosys.v"
 odb = "build/ceg_stream_eco/results/asap7/ceg_stream/base/6_final.odb"
 gds = "build/ceg_stream_eco/results/asap7/ceg_stream/base/6_final.gds"
 
+# Power and IR drop on the line traffic of the workload run, from the cycle in which all four
+# streams inject until the first stop is written, since the rest of the run is mostly stopped.
+[power]
+from_ns = "injection_from_ns"
+to_ns = "injection_to_ns"
+
 # The ECO starts from the frozen partition's routed database, and only its new cells were placed.
 [frozen]
 start = "build/ceg_stream/results/asap7/ceg_stream/base/6_final.odb"

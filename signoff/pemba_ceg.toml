@@ -13,6 +13,12 @@ synth = "$top/1_synth.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
+# Power and IR drop on the line traffic of the workload run, from the cycle in which all four
+# streams inject until the first stop is written, since the rest of the run is mostly stopped.
+[power]
+from_ns = "injection_from_ns"
+to_ns = "injection_to_ns"
+
 # One SDC serves both modes, which it tells apart by SIGNOFF_MODE.
 [[mode]]
 name = "func"
