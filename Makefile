@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 include flow/ceg_stream.mk
 -include flow/pemba_ceg.mk
 include flow/eco.mk
+include flow/lp.mk
 
 .PHONY: ci model-test cases bench bench-stream mutants xcheck slots
 

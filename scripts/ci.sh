@@ -18,6 +18,9 @@ steps=(
     ceg_stream-place
     ceg_stream-check
     ceg_stream-early
+    bench-lp
+    ceg_stream_lp-synth
+    ceg_stream_lp-early
     pemba_ceg-trial-views
     "pemba_ceg-place STREAM_VIEWS=build/pemba_ceg/views"
     "pemba_ceg-early STREAM_VIEWS=build/pemba_ceg/views"

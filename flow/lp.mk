@@ -1,0 +1,58 @@
+# Release 1.1 partition, included from the top Makefile
+# The released function (the frozen sources with the PAM4 patches) built from synthesis through
+# the partition flow. Its sources are a copy of their own, so that later changes for power stay
+# apart from release 1.0.1's.
+
+LP_SRC = build/lp/src
+LP_PATCHES = $(ECO_PATCHES)
+LP_STREAM_BUILD ?= build/ceg_stream_lp
+LP_STREAM_RESULTS = $(LP_STREAM_BUILD)/results/asap7/ceg_stream/base
+LP_STREAM_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ceg_stream_lp.json)
+LP_STREAM_MAKE = $(MAKE) -j1 --no-print-directory STREAM_BUILD=$(LP_STREAM_BUILD) STREAM_RTL='$(LP_STREAM_RTL)'
+
+.PHONY: lp-src ceg_stream_lp ceg_stream_lp-synth ceg_stream_lp-place ceg_stream_lp-route ceg_stream_lp-final
+.PHONY: ceg_stream_lp-pins bench-lp ceg_stream_lp-early
+
+lp-src:
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl models model tb tests $(LP_SRC)/
+	for patch in $(LP_PATCHES); do \
+		patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch || exit 1; \
+	done
+
+# the testbench on this copy, and its constraints on the synthesized netlist
+bench-lp: lp-src
+	signoff run signoff/ceg_stream_lp.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ceg_stream_lp.bench
+
+ceg_stream_lp-early:
+	signoff run signoff/ceg_stream_lp.toml -j $(STREAM_CORES) --early $(LP_STREAM_RESULTS)/1_2_yosys.v \
+		--out $(LP_STREAM_BUILD)/signoff_early
+
+ceg_stream_lp-synth: lp-src
+	$(LP_STREAM_MAKE) ceg_stream-synth
+
+ceg_stream_lp-place:
+	$(LP_STREAM_MAKE) ceg_stream-floorplan ceg_stream-place ceg_stream-report ceg_stream-check
+
+ceg_stream_lp-route:
+	$(LP_STREAM_MAKE) ceg_stream-cts
+	$(LP_STREAM_MAKE) ceg_stream-grt ceg_stream-grt-report
+	$(LP_STREAM_MAKE) ceg_stream-route
+
+ceg_stream_lp-final:
+	$(LP_STREAM_MAKE) ceg_stream-final ceg_stream-final-report ceg_stream-final-image ceg_stream-check-final
+	$(LP_STREAM_MAKE) ceg_stream-views
+
+# outline, pins and pin order against the released partition
+ceg_stream_lp-pins:
+	openroad -python -exit scripts/pin_order.py $(ECO_STREAM_RESULTS)/6_final.odb $(LP_STREAM_BUILD)/released_pins.txt
+	openroad -python -exit scripts/pin_order.py $(LP_STREAM_RESULTS)/6_final.odb $(LP_STREAM_BUILD)/pins.txt
+	python3 scripts/compare_lef.py $(ECO_STREAM_BUILD)/views/ceg_stream.lef $(LP_STREAM_BUILD)/views/ceg_stream.lef
+	cmp $(LP_STREAM_BUILD)/released_pins.txt $(LP_STREAM_BUILD)/pins.txt
+
+ceg_stream_lp: ceg_stream_lp-synth
+	$(MAKE) ceg_stream_lp-place
+	$(MAKE) ceg_stream_lp-route
+	$(MAKE) ceg_stream_lp-final
+	$(MAKE) ceg_stream_lp-pins
