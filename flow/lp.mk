@@ -56,3 +56,17 @@ ceg_stream_lp: ceg_stream_lp-synth
 	$(MAKE) ceg_stream_lp-route
 	$(MAKE) ceg_stream_lp-final
 	$(MAKE) ceg_stream_lp-pins
+
+# power, clock network and hold buffers of the released levels and of this partition
+.PHONY: power-analysis power-analysis-lp
+ANALYSIS = build/analysis
+
+power-analysis:
+	scripts/power_analysis.sh partition $(ECO_STREAM_RESULTS)/6_final.odb build/signoff/ceg_stream_eco \
+		$(ANALYSIS)/ceg_stream_eco
+	scripts/power_analysis.sh top $(ECO_TOP_BUILD)/6_final.odb build/signoff/pemba_ceg_eco $(ANALYSIS)/pemba_ceg_eco \
+		build/signoff/ceg_stream_eco $(ECO_STREAM_BUILD)/views
+
+power-analysis-lp:
+	scripts/power_analysis.sh partition $(LP_STREAM_RESULTS)/6_final.odb build/signoff/ceg_stream_lp \
+		$(ANALYSIS)/ceg_stream_lp
