@@ -40,16 +40,21 @@ ceg_stream_lp-route:
 	$(LP_STREAM_MAKE) ceg_stream-grt ceg_stream-grt-report
 	$(LP_STREAM_MAKE) ceg_stream-route
 
+# Release 1.1 holds utilization to the specification's 48 to 52%, as the ECO does, where the
+# freeze's own check stops at 50%.
 ceg_stream_lp-final:
-	$(LP_STREAM_MAKE) ceg_stream-final ceg_stream-final-report ceg_stream-final-image ceg_stream-check-final
+	$(LP_STREAM_MAKE) ceg_stream-final ceg_stream-final-report ceg_stream-final-image
+	python3 scripts/check_floorplan.py $(LP_STREAM_RESULTS)/6_final.odb flow/ceg_stream/config.mk --routed --eco
 	$(LP_STREAM_MAKE) ceg_stream-views
 
-# outline, pins and pin order against the released partition
+# outline, pins and pin order against the released partition, the tables' first lines aside, which
+# name their database
 ceg_stream_lp-pins:
 	openroad -python -exit scripts/pin_order.py $(ECO_STREAM_RESULTS)/6_final.odb $(LP_STREAM_BUILD)/released_pins.txt
 	openroad -python -exit scripts/pin_order.py $(LP_STREAM_RESULTS)/6_final.odb $(LP_STREAM_BUILD)/pins.txt
 	python3 scripts/compare_lef.py $(ECO_STREAM_BUILD)/views/ceg_stream.lef $(LP_STREAM_BUILD)/views/ceg_stream.lef
-	cmp $(LP_STREAM_BUILD)/released_pins.txt $(LP_STREAM_BUILD)/pins.txt
+	diff <(tail -n +2 $(LP_STREAM_BUILD)/released_pins.txt) <(tail -n +2 $(LP_STREAM_BUILD)/pins.txt)
+	@echo "ceg_stream_lp-pins: PASS, outline, pins and pin order equal the released partition's"
 
 ceg_stream_lp: ceg_stream_lp-synth
 	$(MAKE) ceg_stream_lp-place

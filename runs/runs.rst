@@ -27,4 +27,5 @@ r15    all four    make signoff     +44.1    0       +4.6 FF   0           0    
 r16    all four    make signoff     +44.1    0       +4.6 FF   0           0      ec2906b, as r15 (PASS)
 r17    both        hand-off views   +44.1    0       +4.6 FF   0           0      r15's databases, views checked
 r18    all four    make signoff     +44.1    0       +4.6 FF   0           0      release 1.0.1, as r15 (PASS)
+r19    all four    sign-off (PASS)  +44.1    0       +4.6 FF   0           0      r18's databases, power on the window
 =====  ==========  ===============  =======  ======  ========  ==========  =====  ==========================
