@@ -155,8 +155,9 @@ middles the spine sets the top's drop, at 0.98% (VDD) and 0.99% (VSS).
 Outlines at RTL freeze
 ======================
 
-The RTL was frozen at commit 49835fc, the last change to ``rtl/`` and
-``models/``. The outlines that give 50% partition utilization at routing
+The RTL was frozen at commit 49835fc, the last change to ``rtl/``. The
+histogram's macro model changed twice since then, for the testbench's preset
+only, which no netlist contains. The outlines that give 50% partition utilization at routing
 are:
 
 ==========================  ===================  ===========

@@ -31,7 +31,12 @@ run             what it checks
 ==============  ==================================================================
 workload        Worst-case codewords (16 bursts of 32) in rate-test mode for over
                 10,000 cycles, then the same traffic in normal operation, which
-                gives the activity for power. Prints ``FIGURE codeword_cycles``.
+                gives the activity for power. Prints ``FIGURE codeword_cycles``,
+                and ``FIGURE injection_from_ns`` and ``injection_to_ns`` around
+                the power window, from the cycle in which all four streams
+                inject on the line to the first stop's write. It fails if a
+                stream leaves injection inside the window or the window is
+                shorter than 3,000 cycles (3,485 in every run so far).
 maps            The ``mixed`` case on four streams, every injected codeword bit
                 for bit, errored symbols 0 and 543 on each stream at their exact
                 line positions, the histogram against the reference, counters,
@@ -131,7 +136,12 @@ Histogram high word
 No run can count to 2^32, so the bins are preset through the macro model.
 When the testbench is built with ``HISTOGRAM_PRESET``, which both design
 files set for it, ``fakeregfile_64x64`` writes a value from the testbench's
-package into one word of every copy. Other simulations, such as
+package into one word of every copy. The write lands when the testbench
+raises its preset flag, like an asynchronous set, and not at the next edge
+of the write clock, so that the run works on a design whose histogram write
+clock is gated. With the histogram's clocks gated in a scratch copy, the
+``edges`` run passed with this model and failed on the preset with the
+earlier one, which wrote at the clock edge. Other simulations, such as
 ``scripts/xcheck.sh``, build the plain model.
 
 Stream 0 runs the ``mixed`` case. In each trial the bench picks a coming
