@@ -4,11 +4,12 @@ Design review
 
 The plan was reviewed twice against the requirements, by working concrete
 cases through it, and the plan of the PAM4 value mode ECO once more before its
-RTL was written (cases P1 to P6). Cases F1 to F5 were found later in what
+RTL was written (cases E1 to E6). Cases F1 to F5 were found later in what
 had been built and recorded at the freeze. Each case below failed on the plan
-or the record as first written. The
-fix is in the specification, and the last column names the testbench run
-(``+test=NAME`` of the top-level testbench) or the flow run that covers it.
+or the record as first written. The fix is in the specification, and the
+last column names the testbench run (``+test=NAME`` of the top-level
+testbench) or the flow run that covers it. The plan of the power recovery
+for release 1.1 had a review of its own, in the last section.
 
 .. list-table::
    :header-rows: 1
@@ -84,32 +85,32 @@ fix is in the specification, and the last column names the testbench run
      - medium
      - A read of the low word latches the high word, and a clear waits for an update's write back.
      - ``registers``
-   * - P1
+   * - E1
      - PAM4 set and taken at the phase-108 boundary: word 108 carries symbols 528 to 543 of codeword 3 in lanes 0 to 15, and an errored symbol 530 with v = 0x3FF and r[0] = 1 left as 0x2AA although codeword 3 was sent in normal mode. Phases 27, 54 and 81 lost 4, 8 and 12 lanes the same way.
      - high
      - ``held_pam4`` keeps the mode of the held beat, and the lanes taken from it use that mode. The specification states the mode per codeword, with the example of phase 108.
      - ``pam4``
-   * - P2
+   * - E2
      - A write whose boundary word came 9 cycles after ``cfg_valid`` fell inside the stated 8 to 40 cycles, but ``CTRL`` changes 3 cycles after ``cfg_valid`` and the boundary reads it 8 cycles ahead, so the change came one boundary later.
      - medium
      - The specification and the interface give the change of ``CTRL`` 3 cycles after ``cfg_valid`` and a window of 11 to 38 cycles to the boundary's first image word.
      - ``pam4``
-   * - P3
+   * - E3
      - Removing and placing fill again would have counted about 99,000 removed and added cells against a budget of 1,751, and failed the frozen placement check on every filler.
      - medium
      - New fillers at an old filler's place and master take its name, and fill is not counted among touched instances. The frozen check does not count fill either.
      - ECO runs r11 and r12
-   * - P4
+   * - E4
      - With the RTL patch alone, nothing set ``CTRL`` bit 2, so a patch that swapped the two lane masks (0x3C6 with r[0] = 1 giving 0x146 for 0x286) passed the bench.
      - medium
      - The ECO carries patches of the reference model and of the testbench with PAM4 runs, a mode change in traffic and the read-back of bit 2.
      - ``pam4``, model tests
-   * - P5
+   * - E5
      - The ECO sign-off configurations had no ``[frozen]`` table and no target of their own.
      - low
      - ``[frozen]`` keeps outline, pins, pin order and placement, and a goal bounds the touched instances at 1,751.
      - ECO runs r11 and r12
-   * - P6
+   * - E6
      - ``STATUS.INJECTING`` was described as "the mode is normal", which a testbench writer could read as 0 in PAM4 mode.
      - low
      - The register descriptions say "rate-test mode is off" instead.
@@ -139,3 +140,47 @@ fix is in the specification, and the last column names the testbench run
      - low
      - The README's target table gives the estimate, the synthesized and the routed counts with the reason.
      - README
+
+Release 1.1 power recovery
+==========================
+
+The plan of the recovery (*Floorplan and clocking*, section *Power recovery
+for release 1.1*) was reviewed against the requirements, the released
+design's records and the sign-off tool's documentation. P1 is answered by
+the measurement of release 1.0.1. P2 to P5 name the checks that every
+recovery run will make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 38 14
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Power was averaged over the whole ``workload`` run, about 15,000 cycles of configuration with every stream stopped, 10,900 of rate test with a zero image and 3,000 of injection on the line. A goal on 54.83 mW could then be met by gating logic that is idle only there, and the IR drop was judged on the same mix.
+     - high
+     - The run prints ``injection_from_ns`` and ``injection_to_ns`` around the line traffic (3,485 cycles), and every configuration measures power and IR drop on that window. The goals are set from release 1.0.1's figures there.
+     - ``workload``, run r19
+   * - P2
+     - The top counts each partition at its own run's power, so the spine drew 240.23 - 4 x 54.83 = 20.9 mW. With four partitions at 90% and the spine unchanged, a 90% goal on the top is missed by about 1.9 mW.
+     - high
+     - The recovery has a spine step, and the top has a goal on its spine share (``power_mw - macro_power_mw``) beside its total.
+     - spine share in every top run, run r19 for the release
+   * - P3
+     - A smaller partition tree moves the ``clk`` insertion at the top's pin (361 to 447 ps at SS) that the chip's tree is balanced to, and the recovery would still pass its own sign-off.
+     - high
+     - The mean ``clk`` insertion at the top's pin stays within 10 ps of release 1.0.1's views at SS, TT and FF, with a spread no wider. The top's trunk takes up what the partitions give up.
+     - comparison of the new views' insertion with release 1.0.1's, to be seen failing on a 15 ps shift
+   * - P4
+     - The release's flat FF hold of +3.3 ps came from the ECO's hand-placed delay buffers. A rebuild from synthesis does not inherit them, so a floor above the freeze's figures could fail before any recovery step.
+     - medium
+     - A reference rebuild comes first, and the floors are the freeze's figures, +4.6 ps alone and +1.6 ps flat. A new clock gate takes its clock input early by its own delay.
+     - run r20, hold buffers by mode and unit pair
+   * - P5
+     - The released partition holds 6,367 um2 of cells and macros in a 12,658.7 um2 core (50.3%). The 48% floor leaves about 290 um2 to remove, while the hold buffers alone are 136 to 170 um2 and one 544-bit register about 198 um2.
+     - medium
+     - The area that may go is a budget from the start, and each step records the um2 it removes beside the mW it saves. If the goal can't be met inside it, the goal is the listed miss.
+     - utilization in ``check_targets.py`` on every recovery run

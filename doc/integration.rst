@@ -232,17 +232,28 @@ The static IR-drop limit of 3% is shared out between the levels, because
 their drops add. Both figures are static, with ideal supplies at the
 level's own pins, so a drop in the chip's grid comes on top of them.
 
-==============  ======  ==============================  ======
-level           limit   measured                        run
-==============  ======  ==============================  ======
-``ceg_stream``  1.5%    1.44% (VSS, 10.1 mV)            r12
-``pemba_ceg``   1.5%    1.01% (VDD, 7.05 mV)            r13
-==============  ======  ==============================  ======
+Power and IR drop are measured at TT in ``func`` mode, with the extracted
+parasitics, on the activity of the testbench's ``workload`` run between
+its ``injection_from_ns`` and ``injection_to_ns`` figures: 3,485 cycles in
+which all four streams inject worst-case codewords (16 bursts of 32
+symbols) on the line. Each partition counts at its own run's power in the
+top's figure. The figures are those of run r19, on the released databases.
 
-The partition's worst drop is at the histogram macro. The sign-off power
-at TT on the testbench's worst-case workload is 54.83 mW for a partition
-(run r12, 54.77 mW at the freeze) and 240.23 mW for the whole block with
-its four partitions (run r13, 239.98 mW at the freeze).
+==============  ======  ==============  ==============================
+level           limit   power           IR drop
+==============  ======  ==============  ==============================
+``ceg_stream``  1.5%    52.73 mW        1.44% (VSS, 10.1 mV)
+``pemba_ceg``   1.5%    233.00 mW       1.05% (VDD, 7.37 mV)
+==============  ======  ==============  ==============================
+
+The partition's worst drop is at the histogram macro, the top's at a clock
+buffer of the spine. The spine draws 22.10 mW of the top's figure. At the
+freeze the partition drew 52.55 mW and the block 232.29 mW. Until release
+1.0.1 the figures averaged the whole run instead, 54.83 mW and 240.23 mW
+with the top's drop at 1.01%. That run is mostly configuration with the
+streams stopped, in which a partition draws about 58 mW, more than while it
+injects, because its placement ring keeps turning (*Power recovery for
+release 1.1*).
 
 Scan and test
 =============
@@ -303,8 +314,9 @@ Liberty view only. These figures therefore rest on estimates:
 
 * timing through the macros at SS and FF, where their typical arcs are
   used with a derate of 10% in place of 5%;
-* the macros' power, counted as 1.0 mW per table, 3.0 mW for the FIFO and
-  2.0 mW for the histogram;
+* the macros' power, which is their Liberty's 1.345 pJ on every edge of
+  each clock pin, whatever the enables, plus 1.0 mW per table, 3.0 mW for
+  the FIFO and 2.0 mW for the histogram that sign-off adds;
 * the IR drop, whose worst point in the partition is at the histogram
   macro;
 * the partition's Liberty views at SS, TT and FF, and the top's, which

@@ -75,3 +75,13 @@ power-analysis:
 power-analysis-lp:
 	scripts/power_analysis.sh partition $(LP_STREAM_RESULTS)/6_final.odb build/signoff/ceg_stream_lp \
 		$(ANALYSIS)/ceg_stream_lp
+
+# Sign-off of this partition, its flat timing in the released top's four placed contexts, which need
+# the released top's sign-off run, and its power breakdown.
+.PHONY: signoff-lp
+signoff-lp:
+	signoff run -j $(SIGNOFF_CORES) signoff/ceg_stream_lp.toml --out build/signoff/ceg_stream_lp
+	FLAT_DIR=build/checks/lp/flat_timing scripts/flat_timing.sh build/signoff/pemba_ceg_eco/layout/final.v \
+		build/signoff/ceg_stream_lp/layout/final.v build/signoff/pemba_ceg_eco/parasitics \
+		build/signoff/ceg_stream_lp/parasitics
+	$(MAKE) power-analysis-lp

@@ -4,9 +4,9 @@ Closure of the PAM4 ECO
 
 The PAM4 value mode (*pemba-ceg codeword error generator*, section *PAM4
 value mode*) went in as an ECO on the frozen, routed partition, by the plan
-of *PAM4 value mode as an ECO* and its review (cases P1 to P6). One ECO
-database serves all four copies. Runs r11 (failed) and r12 built and signed
-off the partition, r13 the top.
+of *PAM4 value mode as an ECO* and its review (cases E1 to E6 of the design
+review). One ECO database serves all four copies. Runs r11 (failed) and r12
+built and signed off the partition, r13 the top.
 
 What changed
 ============

@@ -36,6 +36,29 @@ d8ca2dc, run r15) and of runs r6, r8, r12 and r13 byte for byte, and the
 figures below name those runs. The pending list (`signoff/pending`) is
 empty.
 
+Since release 1.0.1, power and the static IR drop are judged on injection
+traffic. The `workload` run prints the window in which all four streams
+inject on the line (3,485 cycles), and every sign-off configuration measures
+power and IR drop there. Run r19 ran `signoff run --release` on the four
+configurations with their databases unchanged from r18: all four gave
+SIGNOFF PASS on the window, at 52.73 mW a partition and 233.00 mW for the
+block, with IR drops of 1.44% and 1.05%. Before r19 the figures averaged
+the whole run (54.83 and 240.23 mW, 1.44% and 1.01%), which is mostly
+configuration with the streams stopped. The commits after 1329a15 add the
+window (25978fb, on which r19 ran), the power, clock and hold buffer
+breakdowns, a histogram model whose test preset needs no write clock edge
+(75c13a1, on which r20 ran), the reference partition below and the plan of
+the next release, and change no RTL, layout or database of the release.
+
+The next release, 1.1, is a power recovery: the released function at 10%
+less power on the window, with the same outline, pins and clock insertion.
+Its plan is in *Power recovery for release 1.1* (`doc/power_recovery.rst`).
+Its reference, `ceg_stream_lp`, is the released function built from
+synthesis through the freeze's partition flow (run r20): SIGNOFF PASS on its
+own, 52.51 mW, the released outline and pin order, but flat FF hold of
+-0.3 ps at one receive input in the released top's contexts, against the
+floor of +1.6 ps. Release 1.1 is not built yet, and its limits are not set.
+
 Release 1.0.1 changes no RTL, layout or sign-off configuration against
 release 1.0. It changes the hand-off, the notes and the tests:
 
@@ -64,7 +87,8 @@ release 1.0. It changes the hand-off, the notes and the tests:
 | channels between partitions | <= 10 um | 4.32 um | 4.32 um | met |
 | SLVT share of cells | <= 25% | partition 6.8%, top 0% | partition 6.7%, top 0% | met |
 | receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | the same | met |
-| static IR drop | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.01% | partition 1.44%, top 1.01% | met |
+| static IR drop on the injection window | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.05% (r19) | partition 1.44%, top 1.05% (r19) | met |
+| power at TT on the injection window | reported | partition 52.55 mW, all 232.29 mW (r19) | partition 52.73 mW, all 233.00 mW, spine 22.10 mW (r19) | measured |
 | instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | met |
 | outline, pins, pin order, macro placement kept by the ECO | unchanged | | 0 changes at both levels, the abstract equal | met |
 | scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition | met |
@@ -109,10 +133,10 @@ failed on the way and what went unchecked.
 | `model/` | the bit-exact Python reference model and the generator of the golden cases |
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | model tests, golden cases and the four-state check |
-| `designs/` | the design descriptions that `signoff` reads, of the freeze and of the ECO |
-| `flow/` | ORFS settings, own Tcl stages and SDC of each level, and the ECO stages |
-| `signoff/` | sign-off configurations of the freeze and of the ECO, and the specification's limits |
-| `doc/` | specification, interface, floorplan, design review, verification, ECO plan and integration notes |
+| `designs/` | the design descriptions that `signoff` reads, of the freeze, the ECO and the release 1.1 partition |
+| `flow/` | ORFS settings, own Tcl stages and SDC of each level, the ECO stages, and the build of the release 1.1 partition (`flow/lp.mk`) |
+| `signoff/` | sign-off configurations of the freeze, the ECO and the release 1.1 partition, and the specification's limits |
+| `doc/` | specification, interface, floorplan, design review, verification, ECO plan, power recovery plan and integration notes |
 | `runs/` | the table of runs, a record of each and the closure records of the freeze and the ECO |
 
 ## Tools
@@ -141,7 +165,10 @@ each step below and ends with a line `ci: N passed, M failed`:
   three-against-four slots check;
 * the partition's flow through global placement, `scripts/check_floorplan.py`
   and `signoff run --early` on the placed partition, and `signoff run --early`
-  on the top.
+  on the top;
+* `make bench-lp`, `make ceg_stream_lp-synth` and `make ceg_stream_lp-early`:
+  the testbench, synthesis and `signoff run --early` on the synthesized
+  netlist of the release 1.1 partition.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the
 freeze and then its ECO (`make ceg_stream_eco`, `make pemba_ceg_eco`), runs
@@ -157,3 +184,12 @@ checksums) anew from the final databases, for the release in
 `make views-check` compares every Liberty view with the timing of the
 context that it was written from, at every corner, and `make handoff-again`
 writes a second hand-off and compares the checksums.
+
+`make ceg_stream_lp` builds the release 1.1 reference partition from
+synthesis to GDS and its views, and checks its outline, pins and pin order
+against the released partition. `make signoff-lp` runs `signoff run` on it
+and its flat timing in the released top's four placed contexts, which needs
+the released top's sign-off run, and `make power-analysis` and `make
+power-analysis-lp` write the power, clock network and hold buffer
+breakdowns of a level from its sign-off run. `make signoff` does not build
+the reference.
