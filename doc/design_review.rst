@@ -144,11 +144,10 @@ for release 1.1 had a review of its own, in the last section.
 Release 1.1 power recovery
 ==========================
 
-The plan of the recovery (*Floorplan and clocking*, section *Power recovery
-for release 1.1*) was reviewed against the requirements, the released
-design's records and the sign-off tool's documentation. P1 is answered by
-the measurement of release 1.0.1. P2 to P5 name the checks that every
-recovery run will make.
+The plan of the recovery (*Power recovery for release 1.1*) was reviewed
+against the requirements, the released design's records and the sign-off
+tool's documentation. P1 is answered by the measurement of release 1.0.1.
+P2 to P5 name the checks that every recovery run will make.
 
 .. list-table::
    :header-rows: 1
