@@ -111,5 +111,15 @@ buffers 0.71 and clock gates 0.02 mW. Internal 35.53 mW, switching 9.41 mW,
 leakage 0.56 mW. The rebuild is within 0.2 mW of the release in every class,
 so the release's causes stand for the reference.
 
-Not run here: scan shift and the targets check on the reference, a top
+Other checks
+============
+
+Scan shift passed on the reference's four chains (1,879 to 1,880 flops,
+2,136 shift cycles). With the new histogram model, the four released
+configurations passed ``signoff run --only lock,design,bench,gatesim`` and
+``--only mutants,coverage`` again, with the mutant counts of r18: 28 of 30
+and 20 of 20 (freeze) or 19 of 20 (ECO) in the partition, 27 of 30 and 17
+of 20 at both tops.
+
+Not run here: the targets check on the reference, which needs a top, a top
 built on its views, and its hand-off views beyond the partition's own.
