@@ -1,17 +1,11 @@
 # Release 1.1 partition: the released function, PAM4 mode included, built from synthesis
-include = "signoff/ceg_stream.limits.toml"
+include = "signoff/ceg_stream_lp.limits.toml"
 design = "designs/ceg_stream_lp.json"
 
 [files]
 synth = "build/ceg_stream_lp/results/asap7/ceg_stream/base/1_2_yosys.v"
 odb = "build/ceg_stream_lp/results/asap7/ceg_stream/base/6_final.odb"
 gds = "build/ceg_stream_lp/results/asap7/ceg_stream/base/6_final.gds"
-
-# Power and IR drop on the line traffic of the workload run, from the cycle in which all four
-# streams inject until the first stop is written, since the rest of the run is mostly stopped.
-[power]
-from_ns = "injection_from_ns"
-to_ns = "injection_to_ns"
 
 # The kit ships no usable model for these macros.
 [[macro]]
