@@ -7,6 +7,7 @@ include flow/ceg_stream.mk
 -include flow/pemba_ceg.mk
 include flow/eco.mk
 include flow/lp.mk
+include flow/lp_checks.mk
 
 .PHONY: ci model-test cases bench bench-stream mutants xcheck slots
 

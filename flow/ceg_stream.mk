@@ -1,5 +1,5 @@
 # ceg_stream partition flow, included from the top Makefile
-# STREAM_BUILD and STREAM_RTL move a bring-up run to another folder and design.
+# STREAM_BUILD, STREAM_RTL and STREAM_CONFIG move a run to another folder, design and settings.
 
 FLOW_HOME ?= /opt/orfs/flow
 STREAM_BUILD ?= build/ceg_stream
@@ -10,6 +10,7 @@ STREAM_REPORTS = $(STREAM_BUILD)/reports/asap7/ceg_stream/base
 STREAM_LOGS = $(STREAM_BUILD)/logs/asap7/ceg_stream/base
 STREAM_RECORDS = $(STREAM_BUILD)/records
 STREAM_VIEWS = $(STREAM_BUILD)/views
+STREAM_CONFIG ?= flow/ceg_stream/config.mk
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. DFFHQx4 has no
 # scan twin, and the RTL instantiates its ICGs itself. SDFH stays usable, so that repair can size
@@ -17,7 +18,7 @@ STREAM_VIEWS = $(STREAM_BUILD)/views
 STREAM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 STREAM_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/ceg_stream/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(STREAM_CONFIG) \
 	WORK_HOME=$(abspath $(STREAM_BUILD)) \
 	NUM_CORES=$(STREAM_CORES) \
 	DONT_USE_CELLS='$(STREAM_DONT_USE)' \

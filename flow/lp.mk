@@ -5,21 +5,42 @@
 
 LP_SRC = build/lp/src
 LP_PATCHES = $(ECO_PATCHES)
+LP_RTL_PATCHES ?= $(sort $(wildcard lp/*.patch))
 LP_STREAM_BUILD ?= build/ceg_stream_lp
 LP_STREAM_RESULTS = $(LP_STREAM_BUILD)/results/asap7/ceg_stream/base
 LP_STREAM_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ceg_stream_lp.json)
-LP_STREAM_MAKE = $(MAKE) -j1 --no-print-directory STREAM_BUILD=$(LP_STREAM_BUILD) STREAM_RTL='$(LP_STREAM_RTL)'
+LP_STREAM_MAKE = $(MAKE) -j1 --no-print-directory STREAM_BUILD=$(LP_STREAM_BUILD) STREAM_RTL='$(LP_STREAM_RTL)' \
+	STREAM_CONFIG=flow/ceg_stream_lp/config.mk
 
-.PHONY: lp-src ceg_stream_lp ceg_stream_lp-synth ceg_stream_lp-place ceg_stream_lp-route ceg_stream_lp-final
-.PHONY: ceg_stream_lp-pins bench-lp ceg_stream_lp-early
+.PHONY: lp-src lp-src-guard ceg_stream_lp ceg_stream_lp-synth ceg_stream_lp-place ceg_stream_lp-route
+.PHONY: ceg_stream_lp-final ceg_stream_lp-pins bench-lp ceg_stream_lp-early
 
-lp-src:
+# The ECO copy's sources with the PAM4 patches, then the release 1.1 patches, which may change the
+# RTL only. The testbench, models and cases must stay equal to the ECO copy's.
+lp-src: eco-src
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
-	cp -r rtl models model tb tests $(LP_SRC)/
-	for patch in $(LP_PATCHES); do \
+	cp -r $(ECO_SRC)/. $(LP_SRC)/
+	for patch in $(LP_RTL_PATCHES); do \
+		python3 scripts/patch_paths.py --only rtl/ $$patch || exit 1; \
 		patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch || exit 1; \
 	done
+	for folder in tb models tests/cases; do \
+		diff -r $(ECO_SRC)/$$folder $(LP_SRC)/$$folder || exit 1; \
+	done
+
+# lp-src must refuse a patch to the testbench
+lp-src-guard:
+	@mkdir -p build/lp/guard
+	cp tb/pemba_ceg_tb.sv build/lp/guard/pemba_ceg_tb.sv
+	echo "// changed" >> build/lp/guard/pemba_ceg_tb.sv
+	cd build/lp/guard && diff -u --label a/tb/pemba_ceg_tb.sv --label b/tb/pemba_ceg_tb.sv \
+		$(CURDIR)/tb/pemba_ceg_tb.sv pemba_ceg_tb.sv > tb.patch; test $$? -eq 1
+	if $(MAKE) --no-print-directory lp-src LP_SRC=build/lp/guard/src \
+		LP_RTL_PATCHES=build/lp/guard/tb.patch > build/lp/guard/lp-src.log 2>&1; then \
+		echo "lp-src-guard: FAIL, a patch to tb/ was applied"; exit 1; fi
+	grep -q "patch_paths.py: build/lp/guard/tb.patch changes tb/pemba_ceg_tb.sv" build/lp/guard/lp-src.log
+	@echo "lp-src-guard: PASS, lp-src refused a patch to tb/"
 
 # the testbench on this copy, and its constraints on the synthesized netlist
 bench-lp: lp-src

@@ -18,6 +18,7 @@ steps=(
     ceg_stream-place
     ceg_stream-check
     ceg_stream-early
+    lp-src-guard
     bench-lp
     ceg_stream_lp-synth
     ceg_stream_lp-early
