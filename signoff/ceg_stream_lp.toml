@@ -7,6 +7,13 @@ synth = "build/ceg_stream_lp/results/asap7/ceg_stream/base/1_2_yosys.v"
 odb = "build/ceg_stream_lp/results/asap7/ceg_stream/base/6_final.odb"
 gds = "build/ceg_stream_lp/results/asap7/ceg_stream/base/6_final.gds"
 
+# Release 1.1 is a drop-in for release 1.0.1: its ports, pins, pin order and outline are those of
+# release 1.0.1's routed partition, kept as a DEF of its outline, rows, pins and placed macros
+# (make frozen-defs). The frozen check refuses a start without cells, hence the macros.
+[frozen]
+start = "signoff/frozen/ceg_stream.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # The kit ships no usable model for these macros.
 [[macro]]
 name = "fakeram7_64x28"
