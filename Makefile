@@ -8,6 +8,7 @@ include flow/ceg_stream.mk
 include flow/eco.mk
 include flow/lp.mk
 include flow/lp_checks.mk
+include flow/lp_prove.mk
 
 .PHONY: ci model-test cases bench bench-stream mutants xcheck slots
 
