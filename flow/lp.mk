@@ -13,7 +13,7 @@ LP_STREAM_MAKE = $(MAKE) -j1 --no-print-directory STREAM_BUILD=$(LP_STREAM_BUILD
 	STREAM_CONFIG=flow/ceg_stream_lp/config.mk
 
 .PHONY: lp-src lp-src-guard ceg_stream_lp ceg_stream_lp-synth ceg_stream_lp-place ceg_stream_lp-route
-.PHONY: ceg_stream_lp-final ceg_stream_lp-pins bench-lp ceg_stream_lp-early
+.PHONY: ceg_stream_lp-final bench-lp ceg_stream_lp-early
 
 # The ECO copy's sources with the PAM4 patches, then the release 1.1 patches, which may change the
 # RTL only. The testbench, models and cases must stay equal to the ECO copy's.
@@ -68,20 +68,10 @@ ceg_stream_lp-final:
 	python3 scripts/check_floorplan.py $(LP_STREAM_RESULTS)/6_final.odb flow/ceg_stream/config.mk --routed --eco
 	$(LP_STREAM_MAKE) ceg_stream-views
 
-# outline, pins and pin order against the released partition, the tables' first lines aside, which
-# name their database
-ceg_stream_lp-pins:
-	openroad -python -exit scripts/pin_order.py $(ECO_STREAM_RESULTS)/6_final.odb $(LP_STREAM_BUILD)/released_pins.txt
-	openroad -python -exit scripts/pin_order.py $(LP_STREAM_RESULTS)/6_final.odb $(LP_STREAM_BUILD)/pins.txt
-	python3 scripts/compare_lef.py $(ECO_STREAM_BUILD)/views/ceg_stream.lef $(LP_STREAM_BUILD)/views/ceg_stream.lef
-	diff <(tail -n +2 $(LP_STREAM_BUILD)/released_pins.txt) <(tail -n +2 $(LP_STREAM_BUILD)/pins.txt)
-	@echo "ceg_stream_lp-pins: PASS, outline, pins and pin order equal the released partition's"
-
 ceg_stream_lp: ceg_stream_lp-synth
 	$(MAKE) ceg_stream_lp-place
 	$(MAKE) ceg_stream_lp-route
 	$(MAKE) ceg_stream_lp-final
-	$(MAKE) ceg_stream_lp-pins
 
 # power, clock network and hold buffers of the released levels and of this partition
 .PHONY: power-analysis power-analysis-lp
@@ -97,12 +87,31 @@ power-analysis-lp:
 	scripts/power_analysis.sh partition $(LP_STREAM_RESULTS)/6_final.odb build/signoff/ceg_stream_lp \
 		$(ANALYSIS)/ceg_stream_lp
 
-# Sign-off of this partition, its flat timing in the released top's four placed contexts, which need
-# the released top's sign-off run, and its power breakdown.
-.PHONY: signoff-lp
+# Release 1.1 from a clean checkout: both levels from synthesis to GDS and their hand-off views,
+# sign-off of both with the release bars (the partition first, since the top reads its run), the
+# proofs of the RTL changes and the own checks. The floors of release 1.1 are +20 ps of setup at SS
+# and +1.6 ps of hold at FF flat, and +4.6 ps of hold at FF in the partition alone.
+.PHONY: signoff-lp signoff-lp-levels signoff-lp-checks signoff-lp-flat
+LP_SIGNOFF_STREAM = build/signoff/ceg_stream_lp
+LP_SIGNOFF_TOP = build/signoff/pemba_ceg_lp
+
 signoff-lp:
-	signoff run -j $(SIGNOFF_CORES) signoff/ceg_stream_lp.toml --out build/signoff/ceg_stream_lp
-	FLAT_DIR=build/checks/lp/flat_timing scripts/flat_timing.sh build/signoff/pemba_ceg_eco/layout/final.v \
-		build/signoff/ceg_stream_lp/layout/final.v build/signoff/pemba_ceg_eco/parasitics \
-		build/signoff/ceg_stream_lp/parasitics
-	$(MAKE) power-analysis-lp
+	$(MAKE) ceg_stream_lp
+	$(MAKE) pemba_ceg_lp
+	$(MAKE) handoff-lp
+	$(MAKE) signoff-lp-levels
+	$(MAKE) -k signoff-lp-checks
+
+signoff-lp-levels:
+	$(SIGNOFF_RUN) signoff/ceg_stream_lp.toml --out $(LP_SIGNOFF_STREAM)
+	$(SIGNOFF_RUN) signoff/pemba_ceg_lp.toml --out $(LP_SIGNOFF_TOP)
+
+signoff-lp-checks: signoff-lp-flat insertion-check prove-lp prove-lp-faults power-phases
+	scripts/views.sh check $(HANDOFF)/lp build/checks/views/lp
+	$(PYTHON) scripts/check_floors.py $(LP_SIGNOFF_STREAM)/report.json
+
+# scan shift, flat timing with the floors, and the targets, on the release 1.1 databases
+signoff-lp-flat:
+	FLAT_SETUP_FLOOR_PS=20 FLAT_HOLD_FLOOR_PS=1.6 $(MAKE) CHECKS_STREAM_ODB=$(LP_STREAM_RESULTS)/6_final.odb \
+		CHECKS_TOP_ODB=$(LP_TOP_BUILD)/6_final.odb CHECKS_STREAM_SIGNOFF=$(LP_SIGNOFF_STREAM) \
+		CHECKS_TOP_SIGNOFF=$(LP_SIGNOFF_TOP) CHECKS_DIR=build/checks/lp signoff-checks

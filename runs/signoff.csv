@@ -36,18 +36,18 @@ ceg_stream_lp,bench_codeword_cycles,20.02
 ceg_stream_lp,bench_injection_cycles,3485
 ceg_stream_lp,bench_injection_from_ns,26624.7
 ceg_stream_lp,bench_injection_to_ns,29904
-ceg_stream_lp,cell_area_um2,5618.59
+ceg_stream_lp,cell_area_um2,5428.89
 ceg_stream_lp,core_area_um2,12658.7
 ceg_stream_lp,die_area_um2,13364.1
 ceg_stream_lp,excepted_endpoints,0
 ceg_stream_lp,exceptions,2
-ceg_stream_lp,hold_slack_ns,0.006332
+ceg_stream_lp,hold_slack_ns,0.005399
 ceg_stream_lp,period_ns,0.941
-ceg_stream_lp,power_mw,52.5063
-ceg_stream_lp,setup_slack_ns,0.042749
-ceg_stream_lp,synth_cells,31791
-ceg_stream_lp,timed_endpoints,31826
-ceg_stream_lp,wire_length_um,297176
+ceg_stream_lp,power_mw,37.2562
+ceg_stream_lp,setup_slack_ns,0.034735
+ceg_stream_lp,synth_cells,31792
+ceg_stream_lp,timed_endpoints,31840
+ceg_stream_lp,wire_length_um,297472
 pemba_ceg,bench_codeword_cycles,20.02
 pemba_ceg,bench_injection_cycles,3485
 pemba_ceg,bench_injection_from_ns,26624.7

@@ -261,8 +261,13 @@ foreach side $sides {
     set total [sta::total_negative_slack_cmd $side]
     set violating [sta::endpoint_violation_count $side]
     puts "flat: $corner $mode $check worst [ps $worst] ps, total negative [ps $total] ps, $violating endpoints below zero"
-    if {$worst < 0} {
-        problem "$check slack [ps $worst] ps"
+    # Release 1.1 keeps floors above zero in func mode (FLAT_SETUP_FLOOR_PS, FLAT_HOLD_FLOOR_PS).
+    set floor 0.0
+    if {$mode eq "func" && [info exists ::env(FLAT_[string toupper $check]_FLOOR_PS)]} {
+        set floor [expr {$::env(FLAT_[string toupper $check]_FLOOR_PS) * 1e-12}]
+    }
+    if {$worst < $floor} {
+        problem "$check slack [ps $worst] ps, below [ps $floor] ps"
     }
     report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
         -digits 1 > $out/$check.rpt

@@ -20,3 +20,6 @@ export POST_CTS_TCL = $(STREAM_LP_FLOW_DIR)/cts_post.tcl
 # the tree. On the tree they sit 6 ps before the mean at SS. Two levels clocked them 27 ps early and
 # saved 306 hold buffers, but doubled the register spread at SS to 73 ps.
 export STREAM_RX_TAP_LEVELS ?= 0
+
+# extra hold margin of the receive inputs at the tree (ps)
+export STREAM_RX_HOLD_EXTRA_PS = 6

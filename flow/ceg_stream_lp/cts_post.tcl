@@ -196,6 +196,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(STREAM_SDC)
 set_propagated_clock [all_clocks]
+
+# The receive inputs are repaired with STREAM_RX_HOLD_EXTRA_PS more hold margin than the rest. With
+# the common margin they routed at +3.7 ps at FF (run r22), below the floor of +4.6 ps, because
+# routing clocked the receive flops 8 ps later than this estimate. A 16 ps margin everywhere took
+# 4,206 hold buffers in place of 1,614. The SDC is read again after repair.
+set_input_delay {*}$outside -min [expr {-$::env(STREAM_RX_HOLD_EXTRA_PS)}] [get_ports rx_in_data*]
 estimate_parasitics -placement
 
 proc hold_buffer_count {} {
@@ -209,6 +215,8 @@ proc hold_buffer_count {} {
 set hold_before [hold_buffer_count]
 repair_timing_helper
 set hold_after [hold_buffer_count]
+source $::env(STREAM_SDC)
+set_propagated_clock [all_clocks]
 
 set result [catch {detailed_placement} message]
 if {$result} {
