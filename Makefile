@@ -9,6 +9,7 @@ include flow/eco.mk
 include flow/lp.mk
 include flow/lp_checks.mk
 include flow/lp_prove.mk
+include flow/pemba_ceg_lp.mk
 
 .PHONY: ci model-test cases bench bench-stream mutants xcheck slots
 
