@@ -146,8 +146,9 @@ Release 1.1 power recovery
 
 The plan of the recovery (*Power recovery for release 1.1*) was reviewed
 against the requirements, the released design's records and the sign-off
-tool's documentation. P1 is answered by the measurement of release 1.0.1.
-P2 to P5 name the checks that every recovery run will make.
+tool's documentation. P1 is answered by the measurement of release 1.0.1,
+and P2, P4 and P5 by the first builds of release 1.1 (runs r23 and r24).
+P3 is not met yet.
 
 .. list-table::
    :header-rows: 1
@@ -167,19 +168,19 @@ P2 to P5 name the checks that every recovery run will make.
      - The top counts each partition at its own run's power, so the spine drew 240.23 - 4 x 54.83 = 20.9 mW. With four partitions at 90% and the spine unchanged, a 90% goal on the top is missed by about 1.9 mW.
      - high
      - The recovery has a spine step, and the top has a goal on its spine share (``power_mw - macro_power_mw``) beside its total.
-     - spine share in every top run, run r19 for the release
+     - spine share in every top run: 22.10 mW in release 1.0.1 (r19), 19.64 mW against 19.89 mW in release 1.1 (r24)
    * - P3
      - A smaller partition tree moves the ``clk`` insertion at the top's pin (361 to 447 ps at SS) that the chip's tree is balanced to, and the recovery would still pass its own sign-off.
      - high
      - The mean ``clk`` insertion at the top's pin stays within 10 ps of release 1.0.1's views at SS, TT and FF, with a spread no wider. The top's trunk takes up what the partitions give up.
-     - comparison of the new views' insertion with release 1.0.1's, to be seen failing on a 15 ps shift
+     - ``make insertion-check``, seen failing on views 15 ps late (``make insertion-check-guard``). Release 1.1 misses it: means 13 to 24 ps early (r24), listed as pending
    * - P4
      - The release's flat FF hold of +3.3 ps came from the ECO's hand-placed delay buffers. A rebuild from synthesis does not inherit them, so a floor above the freeze's figures could fail before any recovery step.
      - medium
      - A reference rebuild comes first, and the floors are the freeze's figures, +4.6 ps alone and +1.6 ps flat. A new clock gate takes its clock input early by its own delay.
-     - run r20, hold buffers by mode and unit pair
+     - run r20, hold buffers by mode and unit pair. Release 1.1 gives +5.4 ps alone (r23, ``scripts/check_floors.py``), with the receive inputs repaired at 6 ps more margin. Flat: run r24
    * - P5
      - The released partition holds 6,367 um2 of cells and macros in a 12,658.7 um2 core (50.3%). The 48% floor leaves about 290 um2 to remove, while the hold buffers alone are 136 to 170 um2 and one 544-bit register about 198 um2.
      - medium
      - The area that may go is a budget from the start, and each step records the um2 it removes beside the mW it saves. If the goal can't be met inside it, the goal is the listed miss.
-     - utilization in ``check_targets.py`` on every recovery run
+     - utilization in ``check_targets.py`` on every recovery run. Release 1.1 removed 190 um2 and holds 48.7% (r23)

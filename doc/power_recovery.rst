@@ -314,3 +314,14 @@ the spine's share against their goals, the area removed, the IR drop on the
 window, setup at SS at or above +20 ps flat, hold at FF at or above +4.6 ps
 alone and +1.6 ps flat, utilization within 48 to 52%, and the mean ``clk``
 insertion at the top's pin against release 1.0.1's views.
+
+Outcome so far
+==============
+
+The first builds of release 1.1 meet all three goals. The partition draws
+37.26 mW on the window (run r23) and signs off at its floors, and the top
+draws 168.66 mW with a spine share of 19.64 mW (run r24). The macro gates
+saved 11.54 mW, as estimated, and the new tree 3.85 mW. The receive skew
+group was not taken, because the receive flops are not late on the new tree.
+The clock insertion at the top's pin is still 13 to 24 ps early against
+release 1.0.1's views. The steps and their figures are in *Closure of release 1.1*.

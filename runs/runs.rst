@@ -29,4 +29,8 @@ r17    both           hand-off views   +44.1    0       +4.6 FF   0           0 
 r18    all four       make signoff     +44.1    0       +4.6 FF   0           0      release 1.0.1, as r15 (PASS)
 r19    all four       sign-off (PASS)  +44.1    0       +4.6 FF   0           0      r18's databases, power on the window
 r20    ceg_stream_lp  sign-off (PASS)  +42.7    0       +6.3 FF   0           0      35,384 cells, 50.2%, flat hold -0.3 ps
+r21    ceg_stream_lp  clock tree       +40.4    0       +9.9 FF   0 (trial)   n.a.   tree trials a to j at the tree stage
+r22    ceg_stream_lp  sign-off (FAIL)  +32.6    0       +3.7 FF   0           0      33,650 cells, 48.5%, 37.13 mW, record only
+r23    ceg_stream_lp  sign-off (PASS)  +34.7    0       +5.4 FF   0           0      33,997 cells, 48.7%, 37.26 mW
+r24    pemba_ceg_lp   sign-off (FAIL)  +95.3    0       +0.4 FF   0           0      168.66 mW, spine 19.64 mW, record only
 =====  =============  ===============  =======  ======  ========  ==========  =====  ==========================

@@ -50,14 +50,44 @@ breakdowns, a histogram model whose test preset needs no write clock edge
 (75c13a1, on which r20 ran), the reference partition below and the plan of
 the next release, and change no RTL, layout or database of the release.
 
-The next release, 1.1, is a power recovery: the released function at 10%
-less power on the window, with the same outline, pins and clock insertion.
-Its plan is in *Power recovery for release 1.1* (`doc/power_recovery.rst`).
-Its reference, `ceg_stream_lp`, is the released function built from
-synthesis through the freeze's partition flow (run r20): SIGNOFF PASS on its
-own, 52.51 mW, the released outline and pin order, but flat FF hold of
--0.3 ps at one receive input in the released top's contexts, against the
-floor of +1.6 ps. Release 1.1 is not built yet, and its limits are not set.
+Release 1.1 is a power recovery: the released function at 10% less power
+on the window, as a drop-in with the same outline, pins, pin order and clock
+insertion. Its plan is in *Power recovery for release 1.1*
+(`doc/power_recovery.rst`) and its steps in `runs/closure_1_1.rst`. Its RTL
+changes are two patches in `lp/`, proved equal to the released units at
+their ports by `make prove-lp`: a clock gate in front of each macro clock
+pin, opened by the port's enable, and a gate that stops the placement ring's
+stage registers while a stream is stopped and the ring is empty. The figures
+of release 1.1 below come from runs r23 and r24, built with the sources and
+flows of commit 0f7799d.
+
+* The partition `ceg_stream_lp` gives SIGNOFF PASS under the locked release
+  1.1 limits (run r23): 37.26 mW on the window against the goal of
+  47.45 mW, 15.98 mW while every stream is stopped (57.98 mW in release
+  1.0.1), IR drop 0.99%, +34.7 ps of setup at SS and +5.4 ps of hold at FF
+  alone against the floors of +20 and +4.6 ps, utilization 48.7%.
+* The top `pemba_ceg_lp` (run r24, on r23's partition) passes every
+  sign-off check but `record`, since no `--record` run has been made for
+  it: 168.66 mW on the window against the goal of 209.70 mW, and a spine
+  share of 19.64 mW against 19.89 mW. IR drop is 1.07%.
+* The clock insertion at the top's pin misses the drop-in rule: in the
+  release 1.1 views its mean is 13 to 24 ps earlier than release 1.0.1's at
+  SS, TT and FF, and its spread at SS is 12 ps wider (`make
+  insertion-check`, run r24), because the top's trunk does not yet add the
+  delay that the smaller partition tree gave up.
+
+Release 1.1 is not released. Its open items are:
+
+| item | state |
+|---|---|
+| clock insertion at the top's pin (review case P3) | missed by 13 to 24 ps, spread 12 ps wider at SS (r24); listed in `signoff/pending` |
+| top's recorded figures and SIGNOFF PASS with `--release` | `record` fails until a `--record` run of the top; listed in `signoff/pending` |
+| flat timing with the floors in all four placed contexts | setup +52.8 ps, FF hold +1.3 ps at `tx_in_data` into the spine's first transmit register, 0.3 ps under the floor (r24); listed in `signoff/pending` |
+| release run from a clean checkout (`make signoff-lp`) | not run |
+| views' check and a second hand-off of release 1.1 | views written once (r24), not checked |
+| mutants 22 and 108, in the new logic | survive: behind its gate the FIFO's own write enable decides nothing, and the ring gate's loaded term only adds clock edges, so no port changes and the locked testbench can't see either |
+| receive skew group (fix 3) | not taken: on the new tree the receive flops are not late, and clocking them earlier doubled the register spread (r21) |
+| flavours and sizing (fix 4) | not done; the goals are met without them |
 
 Release 1.0.1 changes no RTL, layout or sign-off configuration against
 release 1.0. It changes the hand-off, the notes and the tests:
@@ -77,25 +107,25 @@ release 1.0. It changes the hand-off, the notes and the tests:
   the partition. The cycle-exact sweeps of the `pam4` run and `make
   prove-eco`, which came after d8ca2dc (run r16), are part of 1.0.1 too.
 
-| target | required | freeze | release (PAM4 ECO) | state |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps (+56.9 register to register), top +88.7 ps, flat +56.9 ps | partition +44.1 ps (+55.4), top +88.7 ps, flat +55.4 ps | met |
-| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | partition +6.4 ps, top +10.5 ps, flat +3.3 ps (all at FF) | met |
-| cycles per worst-case codeword | <= 21.4 | 20.02 | 20.02 | met |
-| die area, the outline at the freeze | <= 13,364.2 and 69,836.6 um2 | 13,364.1 and 69,836.6 um2 | the same | met |
-| partition utilization | 50% | 49.9% | 50.3% | met (48 to 52%) |
-| channels between partitions | <= 10 um | 4.32 um | 4.32 um | met |
-| SLVT share of cells | <= 25% | partition 6.8%, top 0% | partition 6.7%, top 0% | met |
-| receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | the same | met |
-| static IR drop on the injection window | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.05% (r19) | partition 1.44%, top 1.05% (r19) | met |
-| power at TT on the injection window | reported | partition 52.55 mW, all 232.29 mW (r19) | partition 52.73 mW, all 233.00 mW, spine 22.10 mW (r19) | measured |
-| instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | met |
-| outline, pins, pin order, macro placement kept by the ECO | unchanged | | 0 changes at both levels, the abstract equal | met |
-| scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15, r18) | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | met |
-| RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | met |
-| DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | pass at both levels | met |
-| cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791; routed 35,547, 16,693 and 158,881 | above the estimate |
+| target | required | freeze | release (PAM4 ECO) | release 1.1 (r23, r24) | state |
+|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps (+56.9 register to register), top +88.7 ps, flat +56.9 ps | partition +44.1 ps (+55.4), top +88.7 ps, flat +55.4 ps | partition +34.7 ps, top +95.3 ps, flat +52.8 ps | met |
+| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | partition +6.4 ps, top +10.5 ps, flat +3.3 ps (all at FF) | partition +5.4 ps (floor +4.6), top +0.4 ps, flat +1.3 ps (floor +1.6) | met |
+| cycles per worst-case codeword | <= 21.4 | 20.02 | 20.02 | 20.02 | met |
+| die area, the outline at the freeze | <= 13,364.2 and 69,836.6 um2 | 13,364.1 and 69,836.6 um2 | the same | the same, kept by the frozen check | met |
+| partition utilization | 50% | 49.9% | 50.3% | 48.7% | met (48 to 52%) |
+| channels between partitions | <= 10 um | 4.32 um | 4.32 um | unchanged (the same floorplan) | met |
+| SLVT share of cells | <= 25% | partition 6.8%, top 0% | partition 6.7%, top 0% | partition 8.5%, top not measured | met |
+| receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | the same | not checked | met |
+| static IR drop on the injection window | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.05% (r19) | partition 1.44%, top 1.05% (r19) | partition 0.99%, top 1.07% | met |
+| power at TT on the injection window | reported | partition 52.55 mW, all 232.29 mW (r19) | partition 52.73 mW, all 233.00 mW, spine 22.10 mW (r19) | partition 37.26 mW (goal 47.45), all 168.66 mW (goal 209.70), spine 19.64 mW (goal 19.89) | measured |
+| instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | not an ECO | met |
+| outline, pins, pin order, macro placement kept by the ECO | unchanged | | 0 changes at both levels, the abstract equal | ports, pins, pin order and outline equal release 1.0.1's at both levels (frozen check) | met |
+| scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition | not run | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15, r18) | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | partition 29/30 and 18/20, top 28/30 and 17/20, 5 of 5 PAM4 faults | met |
+| RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5% | met |
+| DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | pass at both levels | pass at both levels | met |
+| cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791; routed 35,547, 16,693 and 158,881 | synthesis 31,792; routed 33,997 | above the estimate |
 
 The partition is above the estimate because it holds 7,507 flops against
 the plan's 5,700: the placement ring keeps a 544-bit map in each of its four
@@ -128,16 +158,17 @@ failed on the way and what went unchecked.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of the frozen design, one module per file: `ceg_*` is the partition, `pemba_*` the top |
+| `lp/` | release 1.1's patches of the RTL, applied after the ECO's by `make lp-src`, which refuses a patch outside `rtl/` |
 | `eco/` | the PAM4 ECO's patches of the RTL, the reference model and the testbench, applied to a copy by `make eco-src`, and in `eco/ports/` the port monitors of `make pam4-ports` |
 | `models/` | simulation models of the three SRAM macros, written from their LEF and Liberty pins |
 | `model/` | the bit-exact Python reference model and the generator of the golden cases |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | model tests, golden cases and the four-state check |
-| `designs/` | the design descriptions that `signoff` reads, of the freeze, the ECO and the release 1.1 partition |
-| `flow/` | ORFS settings, own Tcl stages and SDC of each level, the ECO stages, and the build of the release 1.1 partition (`flow/lp.mk`) |
-| `signoff/` | sign-off configurations of the freeze, the ECO and the release 1.1 partition, and the specification's limits |
+| `tests/` | model tests, golden cases, the four-state check and the formal miters |
+| `designs/` | the design descriptions that `signoff` reads, of the freeze, the ECO and release 1.1 |
+| `flow/` | ORFS settings, own Tcl stages and SDC of each level, the ECO stages, and release 1.1's flows (`flow/ceg_stream_lp`, `flow/pemba_ceg_lp`, `flow/lp*.mk`) |
+| `signoff/` | sign-off configurations of the freeze, the ECO and release 1.1, the specification's limits, and in `signoff/frozen/` release 1.0.1's outlines and pins as DEF, written by `make frozen-defs` |
 | `doc/` | specification, interface, floorplan, design review, verification, ECO plan, power recovery plan and integration notes |
-| `runs/` | the table of runs, a record of each and the closure records of the freeze and the ECO |
+| `runs/` | the table of runs, a record of each and the closure records of the freeze, the ECO and release 1.1 |
 
 ## Tools
 
@@ -166,9 +197,16 @@ each step below and ends with a line `ci: N passed, M failed`:
 * the partition's flow through global placement, `scripts/check_floorplan.py`
   and `signoff run --early` on the placed partition, and `signoff run --early`
   on the top;
+* `make lp-src-guard`: `make lp-src` must refuse a release 1.1 patch that
+  changes the testbench;
 * `make bench-lp`, `make ceg_stream_lp-synth` and `make ceg_stream_lp-early`:
   the testbench, synthesis and `signoff run --early` on the synthesized
   netlist of the release 1.1 partition.
+
+The proofs of release 1.1's RTL changes take about 28 minutes and are not
+in CI: `make prove-lp` (k-induction miters of the four changed units against
+the released ones) and `make prove-lp-faults` (each miter must find a fault
+planted in a copy).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the
 freeze and then its ECO (`make ceg_stream_eco`, `make pemba_ceg_eco`), runs
@@ -185,11 +223,16 @@ checksums) anew from the final databases, for the release in
 context that it was written from, at every corner, and `make handoff-again`
 writes a second hand-off and compares the checksums.
 
-`make ceg_stream_lp` builds the release 1.1 reference partition from
-synthesis to GDS and its views, and checks its outline, pins and pin order
-against the released partition. `make signoff-lp` runs `signoff run` on it
-and its flat timing in the released top's four placed contexts, which needs
-the released top's sign-off run, and `make power-analysis` and `make
-power-analysis-lp` write the power, clock network and hold buffer
-breakdowns of a level from its sign-off run. `make signoff` does not build
-the reference.
+`make signoff-lp` builds release 1.1 from a clean checkout: both levels
+from synthesis to GDS (`make ceg_stream_lp`, `make pemba_ceg_lp`), their
+hand-off views (`make handoff-lp`), `signoff run --release` on both, and its
+own checks: scan shift, flat timing in all four placed contexts with the
+floors of +20 ps of setup and +1.6 ps of hold (`FLAT_SETUP_FLOOR_PS`,
+`FLAT_HOLD_FLOOR_PS`), the targets, the partition's own floors
+(`scripts/check_floors.py`), the clock insertion at the top's pin against
+release 1.0.1's views (`make insertion-check`, seen failing on views 15 ps
+late by `make insertion-check-guard`), the views' check, the proofs, and the
+power while every stream is stopped (`make power-phases`). `make
+power-analysis` and `make power-analysis-lp` write the power, clock network
+and hold buffer breakdowns of a level from its sign-off run. `make signoff`
+does not build release 1.1.
