@@ -38,7 +38,8 @@ slots:
 
 # PAM4 value mode ECO: a copy of the frozen sources with the patches of eco/ applied
 ECO_SRC = build/eco/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+# The PAM4 patches first, then the configuration bridge's mend and its tests.
+ECO_PATCHES = $(sort $(wildcard eco/pam4_*.patch)) $(sort $(wildcard eco/bridge_*.patch))
 
 .PHONY: eco-src
 
@@ -55,6 +56,15 @@ eco-src:
 bench-eco: eco-src
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
 	signoff run signoff/pemba_ceg_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pemba_ceg_eco.bench
+
+# The bridge's tests on a copy without its mend, where each must fail
+BRIDGE_GUARD = build/eco/guard
+
+.PHONY: bridge-guard
+bridge-guard:
+	$(MAKE) --no-print-directory ECO_SRC=$(BRIDGE_GUARD)/src \
+		ECO_PATCHES='$(filter-out eco/bridge_rtl.patch,$(ECO_PATCHES))' eco-src > /dev/null
+	scripts/bridge_guard.sh $(BRIDGE_GUARD)/src $(BRIDGE_GUARD)/work
 
 # The pam4 run with monitors on two partitions' ports, which sign-off's bench may not have
 PAM4_PORTS_RTL ?= $(ECO_SRC)/rtl
@@ -87,6 +97,7 @@ CHECKS_STREAM_ODB ?= $(STREAM_RESULTS)/6_final.odb
 CHECKS_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
 CHECKS_STREAM_SIGNOFF ?= build/signoff/ceg_stream
 CHECKS_TOP_SIGNOFF ?= build/signoff/pemba_ceg
+CHECKS_TOP_SDC ?= $(TOP_FLOW)/pemba_ceg.sdc
 CHECKS_DIR ?= build/checks
 
 .PHONY: scan-shift-stream scan-shift-top flat-timing flat-timing-early targets
@@ -98,14 +109,14 @@ scan-shift-top:
 	SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_top scripts/scan_shift.sh $(CHECKS_TOP_ODB) $(CHECKS_STREAM_ODB)
 
 flat-timing:
-	FLAT_DIR=$(CHECKS_DIR)/flat_timing scripts/flat_timing.sh $(CHECKS_TOP_SIGNOFF)/layout/final.v \
+	FLAT_DIR=$(CHECKS_DIR)/flat_timing FLAT_TOP_SDC=$(CHECKS_TOP_SDC) scripts/flat_timing.sh $(CHECKS_TOP_SIGNOFF)/layout/final.v \
 		$(CHECKS_STREAM_SIGNOFF)/layout/final.v $(CHECKS_TOP_SIGNOFF)/parasitics $(CHECKS_STREAM_SIGNOFF)/parasitics
 
 flat-timing-early:
 	FLAT_DIR=build/checks/flat_timing_early scripts/flat_timing.sh --no-parasitics $(CHECKS_TOP_ODB) $(CHECKS_STREAM_ODB)
 
 targets:
-	scripts/check_targets.py --top $(CHECKS_TOP_ODB) --partition $(CHECKS_STREAM_ODB)
+	scripts/check_targets.py --top $(CHECKS_TOP_ODB) --partition $(CHECKS_STREAM_ODB) --top-sdc $(CHECKS_TOP_SDC)
 
 # Hand-off views of both levels, for the released design (the PAM4 ECO) and for the freeze beside
 # it: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order, with checksums. Every
@@ -118,9 +129,10 @@ HANDOFF_AGAIN = build/handoff_again
 .PHONY: signoff-checks signoff-eco-levels signoff-eco-checks eco-touched
 
 handoff_openroad = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_DIR=$(abspath $(1)) BUILD_DIR=$(abspath $(2)) \
-	TOP_FLOW_DIR=$(CURDIR)/$(TOP_FLOW) HANDOFF_DIR=$(abspath $(3)) openroad -exit -no_init -threads $(TOP_CORES)
+	TOP_FLOW_DIR=$(CURDIR)/$(TOP_FLOW) TOP_SDC=$(abspath $(4)) HANDOFF_DIR=$(abspath $(3)) \
+	openroad -exit -no_init -threads $(TOP_CORES)
 
-# $(call handoff_views,FOLDER,STREAM_MAKE,STREAM_VIEWS,STREAM_RESULTS,TOP_BUILD)
+# $(call handoff_views,FOLDER,STREAM_MAKE,STREAM_VIEWS,STREAM_RESULTS,TOP_BUILD,TOP_SDC)
 define handoff_views
 	rm -rf $(1) $(1).work && mkdir -p $(1)/ceg_stream $(1)/pemba_ceg $(1).work
 	$(2) STREAM_VIEWS=$(abspath $(1).work/ceg_stream) ceg_stream-views
@@ -133,7 +145,7 @@ define handoff_views
 	$(PYTHON) scripts/reproducible_view.py $(1).work/ceg_stream/ceg_stream.sdc $(1)/ceg_stream/ceg_stream.sdc
 	$(PYTHON) scripts/reproducible_view.py $(4)/6_final.gds $(1)/ceg_stream/ceg_stream.gds
 	openroad -python -exit scripts/pin_order.py $(4)/6_final.odb $(1)/ceg_stream/ceg_stream_pins.txt
-	$(call handoff_openroad,$(3),$(5),$(1).work/pemba_ceg) $(TOP_FLOW)/handoff.tcl > $(1).work/handoff.log 2>&1
+	$(call handoff_openroad,$(3),$(5),$(1).work/pemba_ceg,$(6)) $(TOP_FLOW)/handoff.tcl > $(1).work/handoff.log 2>&1
 	cp $(1).work/pemba_ceg/pemba_ceg.lef $(1).work/pemba_ceg/pemba_ceg.v $(1)/pemba_ceg/
 	$(PYTHON) scripts/reproducible_view.py $(1).work/pemba_ceg/pemba_ceg.spef $(1)/pemba_ceg/pemba_ceg.spef
 	$(PYTHON) scripts/reproducible_view.py $(1).work/pemba_ceg/pemba_ceg.sdc $(1)/pemba_ceg/pemba_ceg.sdc
@@ -144,10 +156,10 @@ define handoff_views
 endef
 
 handoff-freeze:
-	$(call handoff_views,$(HANDOFF)/freeze,$(MAKE),$(STREAM_VIEWS),$(STREAM_RESULTS),$(TOP_BUILD))
+	$(call handoff_views,$(HANDOFF)/freeze,$(MAKE),$(STREAM_VIEWS),$(STREAM_RESULTS),$(TOP_BUILD),$(TOP_SDC))
 
 handoff-release:
-	$(call handoff_views,$(HANDOFF)/release,$(ECO_STREAM_MAKE),$(ECO_STREAM_BUILD)/views,$(ECO_STREAM_RESULTS),$(ECO_TOP_BUILD))
+	$(call handoff_views,$(HANDOFF)/release,$(ECO_STREAM_MAKE),$(ECO_STREAM_BUILD)/views,$(ECO_STREAM_RESULTS),$(ECO_TOP_BUILD),$(ECO_TOP_SDC))
 
 handoff: handoff-freeze handoff-release
 
@@ -163,10 +175,11 @@ views-check:
 	scripts/views.sh check $(HANDOFF)/release build/checks/views/release
 	scripts/views.sh check $(HANDOFF)/freeze build/checks/views/freeze
 
-# Every level from a clean checkout to GDS, the freeze and then its ECO, sign-off of all four
+# Every level from a clean checkout to GDS, the freeze and then the release, sign-off of all four
 # configurations and the own checks. The partition's stages from the tree on rerun whatever their
-# dates, so this always rebuilds it. The frozen top and the partition's ECO both start from the
-# frozen partition and run side by side, and so do the sign-off of the freeze and of the ECO.
+# dates, so this always rebuilds it. The frozen top runs beside the release's partition ECO and
+# top, which both follow the frozen partition, and the sign-off of the freeze runs beside the
+# release's.
 signoff:
 	$(MAKE) ceg_stream-synth ceg_stream-floorplan ceg_stream-place ceg_stream-report ceg_stream-check
 	$(MAKE) ceg_stream-cts
@@ -174,15 +187,18 @@ signoff:
 	$(MAKE) ceg_stream-route
 	$(MAKE) ceg_stream-final ceg_stream-final-report ceg_stream-final-image ceg_stream-check-final
 	$(MAKE) ceg_stream-views
-	$(MAKE) -j 2 signoff-top-freeze ceg_stream_eco
-	$(MAKE) pemba_ceg_eco
+	$(MAKE) -j 2 signoff-top-freeze signoff-release-build
 	$(MAKE) handoff
 	$(MAKE) -j 2 signoff-levels signoff-eco-levels
 	$(MAKE) -j 2 -k signoff-checks signoff-eco-checks views-check handoff-again
 
-.PHONY: signoff-top-freeze
+.PHONY: signoff-top-freeze signoff-release-build
 signoff-top-freeze:
 	$(MAKE) pemba_ceg-final
+
+signoff-release-build:
+	$(MAKE) ceg_stream_eco
+	$(MAKE) pemba_ceg_eco
 
 # The top's levels check reads the partition's run, so the partition goes first. Each run is a
 # release run, which runs every check and allows nothing open.
@@ -203,6 +219,7 @@ signoff-checks: scan-shift-stream scan-shift-top flat-timing targets
 signoff-eco-checks: eco-touched
 	$(MAKE) CHECKS_STREAM_ODB=$(ECO_STREAM_RESULTS)/6_final.odb CHECKS_TOP_ODB=$(ECO_TOP_BUILD)/6_final.odb \
 		CHECKS_STREAM_SIGNOFF=build/signoff/ceg_stream_eco CHECKS_TOP_SIGNOFF=build/signoff/pemba_ceg_eco \
+		CHECKS_TOP_SDC=$(ECO_TOP_SDC) \
 		CHECKS_DIR=build/checks/eco signoff-checks
 	XCHECK_DIR=build/checks/eco/xcheck XCHECK_RTL=$(ECO_SRC)/rtl scripts/xcheck.sh
 	scripts/pam4_ports.sh $(ECO_SRC) build/checks/eco/pam4_ports

@@ -98,7 +98,7 @@
   "flow": {
     "config": "flow/pemba_ceg/config.mk",
     "sdc": [
-      "flow/pemba_ceg/pemba_ceg.sdc"
+      "flow/pemba_ceg_eco/pemba_ceg.sdc"
     ]
   },
   "goal": {

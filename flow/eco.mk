@@ -46,29 +46,35 @@ ceg_stream_eco: ceg_stream_eco-synth
 	$(MAKE) ceg_stream_eco-final
 	$(MAKE) ceg_stream_eco-views
 
-# The top keeps its frozen routed layout, netlist and parasitics, with its partitions moved onto
-# the ECO partition's abstract once that is checked to equal the frozen one, and takes the ECO
-# partition's views and GDS for its GDS, reports and hand-off views.
+# The release's top is a new run of the frozen top's flow, from synthesis of the ECO copy, around
+# the ECO partition's views. Its spine carries the configuration bridge's mend (eco/bridge_rtl.patch),
+# and its constraints time hresetn as an AHB-Lite input. The floorplan, pins and partition places
+# come from the same scripts as the freeze's, which the sign-off's frozen check holds them to.
+# The slave's one register on hresetn samples a fall that may come at any time, so no scan chain may
+# end on it, like a synchronizer's first stage.
 ECO_TOP_BUILD ?= build/pemba_ceg_eco
-ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO_TOP_BUILD) STREAM_VIEWS=$(ECO_STREAM_BUILD)/views \
-	STREAM_FINAL=$(ECO_STREAM_RESULTS) STREAM_GDS=$(ECO_STREAM_RESULTS)/6_final.gds
+ECO_TOP_SYNCHRONIZERS = u_ahb_slave.fabric_rst_n*
+ECO_TOP_SDC = flow/pemba_ceg_eco/pemba_ceg.sdc
+ECO_TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/pemba_ceg_eco.json)
+ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO_TOP_BUILD) TOP_RTL='$(ECO_TOP_RTL)' TOP_SDC=$(ECO_TOP_SDC) \
+	SCAN_SYNCHRONIZERS='$(ECO_TOP_SYNCHRONIZERS)' \
+	STREAM_VIEWS=$(ECO_STREAM_BUILD)/views STREAM_FINAL=$(ECO_STREAM_RESULTS) STREAM_GDS=$(ECO_STREAM_RESULTS)/6_final.gds
 
-.PHONY: pemba_ceg_eco-start pemba_ceg_eco-final pemba_ceg_eco
+.PHONY: pemba_ceg_eco-synth pemba_ceg_eco-final pemba_ceg_eco-early pemba_ceg_eco
 
-pemba_ceg_eco-start:
-	python3 scripts/compare_lef.py $(STREAM_VIEWS)/ceg_stream.lef $(ECO_STREAM_BUILD)/views/ceg_stream.lef
-	@mkdir -p $(ECO_TOP_BUILD)/records $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports
-	cp $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
-		$(ECO_TOP_BUILD)/
-	# KLayout's DEF reader takes every LEF beside the DEF, so the renamed copy stays in a folder below.
-	@mkdir -p $(ECO_TOP_BUILD)/abstract
-	cp $(ECO_STREAM_BUILD)/views/ceg_stream.lef $(ECO_TOP_BUILD)/abstract/ceg_stream_eco.lef
-	FROZEN_DB=$(TOP_BUILD)/6_final.odb ECO_LEF=$(ECO_TOP_BUILD)/abstract/ceg_stream_eco.lef \
-		ECO_TOP_DB=$(ECO_TOP_BUILD)/6_final.odb \
-		openroad -exit -no_init flow/pemba_ceg_eco/abstract.tcl > $(ECO_TOP_BUILD)/logs/6_abstract.log 2>&1
+pemba_ceg_eco-synth: eco-src
+	$(ECO_TOP_MAKE) pemba_ceg-synth
 
+# The ECO partition must keep the frozen partition's abstract, which the top's floorplan is made for.
 pemba_ceg_eco-final:
-	$(ECO_TOP_MAKE) -o $(ECO_TOP_BUILD)/6_final.odb -o $(ECO_TOP_BUILD)/1_synth.v pemba_ceg-final
+	python3 scripts/compare_lef.py $(STREAM_VIEWS)/ceg_stream.lef $(ECO_STREAM_BUILD)/views/ceg_stream.lef
+	$(ECO_TOP_MAKE) pemba_ceg-final
 
-pemba_ceg_eco: pemba_ceg_eco-start
+# constraints and netlist checks of the release's top on its synthesized netlist, with the trial views
+# of the placed frozen partition, for CI
+pemba_ceg_eco-early:
+	signoff run signoff/pemba_ceg_eco.toml --early $(ECO_TOP_BUILD)/1_synth.v -D views=$(TRIAL_VIEWS) \
+		--out $(ECO_TOP_BUILD)/signoff_early
+
+pemba_ceg_eco: pemba_ceg_eco-synth
 	$(MAKE) pemba_ceg_eco-final

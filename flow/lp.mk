@@ -114,4 +114,4 @@ signoff-lp-checks: signoff-lp-flat insertion-check prove-lp prove-lp-faults powe
 signoff-lp-flat:
 	FLAT_SETUP_FLOOR_PS=20 FLAT_HOLD_FLOOR_PS=1.6 $(MAKE) CHECKS_STREAM_ODB=$(LP_STREAM_RESULTS)/6_final.odb \
 		CHECKS_TOP_ODB=$(LP_TOP_BUILD)/6_final.odb CHECKS_STREAM_SIGNOFF=$(LP_SIGNOFF_STREAM) \
-		CHECKS_TOP_SIGNOFF=$(LP_SIGNOFF_TOP) CHECKS_DIR=build/checks/lp signoff-checks
+		CHECKS_TOP_SIGNOFF=$(LP_SIGNOFF_TOP) CHECKS_TOP_SDC=$(ECO_TOP_SDC) CHECKS_DIR=build/checks/lp signoff-checks

@@ -2,7 +2,8 @@
 #   make pemba_ceg-synth pemba_ceg-floorplan pemba_ceg-place pemba_ceg-cts pemba_ceg-grt
 #   make pemba_ceg-route pemba_ceg-final pemba_ceg-signoff
 #   make pemba_ceg-report pemba_ceg-image pemba_ceg-early pemba_ceg-trial-views
-# TOP_RTL replaces the design description's file list, and TOP_BUILD moves a bring-up run.
+# TOP_RTL replaces the design description's file list, TOP_SDC the constraints, and TOP_BUILD moves
+# a bring-up run.
 # STREAM_VIEWS=build/pemba_ceg/views runs the top on the trial views of the placed partition.
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -10,6 +11,7 @@ TOP_BUILD ?= build/pemba_ceg
 TOP_CORES ?= 4
 TOP_ROUTE_CORES ?= 8
 TOP_FLOW = flow/pemba_ceg
+TOP_SDC ?= $(TOP_FLOW)/pemba_ceg.sdc
 TOP_LOGS = $(TOP_BUILD)/logs
 TOP_REPORTS = $(TOP_BUILD)/reports
 TOP_RECORDS = $(TOP_BUILD)/records
@@ -33,6 +35,7 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(abspath $(TOP_BUILD))/synth \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	TOP_SDC=$(abspath $(TOP_SDC)) \
 	$(if $(TOP_RTL),TOP_RTL='$(abspath $(TOP_RTL))')
 
 # an OpenROAD session on the given partition views and thread count
@@ -40,11 +43,12 @@ top_openroad = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	VIEWS_DIR=$(abspath $(1)) \
 	BUILD_DIR=$(abspath $(TOP_BUILD)) \
 	TOP_FLOW_DIR=$(CURDIR)/$(TOP_FLOW) \
+	TOP_SDC=$(abspath $(TOP_SDC)) \
 	COMMON_FLOW_DIR=$(CURDIR)/flow/common \
 	openroad -exit -no_init -threads $(2)
 TOP_OPENROAD = $(call top_openroad,$(STREAM_VIEWS),$(TOP_CORES))
 
-TOP_STAGE_DEPS = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/pemba_ceg.sdc $(STREAM_VIEWS)/ceg_stream.lef \
+TOP_STAGE_DEPS = $(TOP_FLOW)/load.tcl $(TOP_SDC) $(STREAM_VIEWS)/ceg_stream.lef \
 	$(STREAM_VIEWS)/ceg_stream_ss.lib
 TOP_CORNER_DEPS = $(TOP_STAGE_DEPS) $(STREAM_VIEWS)/ceg_stream_ff.lib
 
@@ -81,8 +85,8 @@ $(TRIAL_VIEWS)/ceg_stream.lef: $(TRIAL_VIEWS)/ceg_stream_tt.lib
 	test -s $@ && touch $@
 
 # synthesis, the partitions as black boxes
-$(TOP_BUILD)/1_synth.v: $(wildcard rtl/*.sv) $(wildcard designs/pemba_ceg.json) $(TOP_FLOW)/config.mk \
-		$(TOP_FLOW)/synth_canonicalize.tcl $(TOP_FLOW)/pemba_ceg.sdc
+$(TOP_BUILD)/1_synth.v: $(or $(TOP_RTL),$(wildcard rtl/*.sv)) $(wildcard designs/pemba_ceg.json) $(TOP_FLOW)/config.mk \
+		$(TOP_FLOW)/synth_canonicalize.tcl $(TOP_SDC)
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_ORFS) $(abspath $(TOP_SYNTH))/1_2_yosys.v > $(TOP_LOGS)/1_synth.log 2>&1
 	cp $(TOP_SYNTH)/1_2_yosys.v $@

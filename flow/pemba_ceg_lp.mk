@@ -21,6 +21,7 @@ LP_TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(abspath $(LP_TOP_BUILD))/synth \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	TOP_SDC=$(abspath $(ECO_TOP_SDC)) \
 	TOP_RTL='$(abspath $(LP_TOP_RTL))'
 
 lp_top_openroad = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -28,12 +29,14 @@ lp_top_openroad = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	RELEASE_VIEWS_DIR=$(abspath $(LP_RELEASE_STREAM_VIEWS)) \
 	BUILD_DIR=$(abspath $(LP_TOP_BUILD)) \
 	TOP_FLOW_DIR=$(CURDIR)/$(TOP_FLOW) \
+	TOP_SDC=$(abspath $(ECO_TOP_SDC)) \
+	SCAN_SYNCHRONIZERS='$(ECO_TOP_SYNCHRONIZERS)' \
 	LP_FLOW_DIR=$(CURDIR)/$(LP_TOP_FLOW) \
 	COMMON_FLOW_DIR=$(CURDIR)/flow/common \
 	openroad -exit -no_init -threads $(1)
 LP_TOP_OPENROAD = $(call lp_top_openroad,$(TOP_CORES))
 
-LP_TOP_STAGE_DEPS = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/pemba_ceg.sdc $(LP_STREAM_VIEWS)/ceg_stream.lef \
+LP_TOP_STAGE_DEPS = $(TOP_FLOW)/load.tcl $(ECO_TOP_SDC) $(LP_STREAM_VIEWS)/ceg_stream.lef \
 	$(LP_STREAM_VIEWS)/ceg_stream_ss.lib
 LP_TOP_CORNER_DEPS = $(LP_TOP_STAGE_DEPS) $(LP_STREAM_VIEWS)/ceg_stream_ff.lib
 
@@ -56,7 +59,7 @@ pemba_ceg_lp: pemba_ceg_lp-synth
 
 # synthesis, the partitions as black boxes
 $(LP_TOP_BUILD)/1_synth.v: $(LP_TOP_RTL) designs/pemba_ceg_lp.json $(TOP_FLOW)/config.mk \
-		$(TOP_FLOW)/synth_canonicalize.tcl $(TOP_FLOW)/pemba_ceg.sdc
+		$(TOP_FLOW)/synth_canonicalize.tcl $(ECO_TOP_SDC)
 	@mkdir -p $(LP_TOP_LOGS)
 	$(LP_TOP_ORFS) $(abspath $(LP_TOP_SYNTH))/1_2_yosys.v > $(LP_TOP_LOGS)/1_synth.log 2>&1
 	cp $(LP_TOP_SYNTH)/1_2_yosys.v $@
@@ -160,4 +163,4 @@ handoff-lp:
 	rm -rf $(LP_HANDOFF_STREAM)
 	mkdir -p $(LP_HANDOFF_STREAM)/results/asap7/ceg_stream
 	ln -s $(abspath $(LP_STREAM_RESULTS)) $(LP_HANDOFF_STREAM)/results/asap7/ceg_stream/base
-	$(call handoff_views,$(LP_HANDOFF),$(LP_HANDOFF_STREAM_MAKE),$(LP_STREAM_VIEWS),$(LP_STREAM_RESULTS),$(LP_TOP_BUILD))
+	$(call handoff_views,$(LP_HANDOFF),$(LP_HANDOFF_STREAM_MAKE),$(LP_STREAM_VIEWS),$(LP_STREAM_RESULTS),$(LP_TOP_BUILD),$(ECO_TOP_SDC))

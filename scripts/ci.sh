@@ -9,6 +9,7 @@ steps=(
     mutants
     bench-stream
     bench-eco
+    bridge-guard
     prove-eco
     pam4-ports
     xcheck
@@ -25,6 +26,8 @@ steps=(
     pemba_ceg-trial-views
     "pemba_ceg-place STREAM_VIEWS=build/pemba_ceg/views"
     "pemba_ceg-early STREAM_VIEWS=build/pemba_ceg/views"
+    pemba_ceg_eco-synth
+    pemba_ceg_eco-early
 )
 
 passed=0

@@ -133,10 +133,11 @@ if {$parasitics} {
     set ::clock_tree_built 1
 }
 cd $root
-set text [captured {source flow/pemba_ceg/pemba_ceg.sdc}]
+set top_sdc [expr {[info exists ::env(FLAT_TOP_SDC)] ? $::env(FLAT_TOP_SDC) : "flow/pemba_ceg/pemba_ceg.sdc"}]
+set text [captured [list source $top_sdc]]
 cd $out
 foreach line [warnings $text] {
-    problem "pemba_ceg.sdc: $line"
+    problem "$top_sdc: $line"
 }
 if {$parasitics} {
     foreach clock [all_clocks] {

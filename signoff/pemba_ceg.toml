@@ -122,4 +122,4 @@ reason = "The held address, write flag and write data stand still from before re
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_master.answer_*"]
-reason = "The held read data and error flag stand still from before ack rises until req falls, and the fabric side takes them on the synchronized ack."
+reason = "The held read data and error flag stand still from before ack rises until req falls, and the fabric side takes them on the synchronized ack. In this frozen RTL the core reset also clears them while ack may still be crossing, so a transfer that meets a core reset can end with OKAY and a cleared answer; the release's spine keeps them out of the reset."

@@ -1,4 +1,4 @@
-# pemba_ceg with the PAM4 value mode ECO in its four partitions
+# pemba_ceg with the PAM4 value mode ECO in its four partitions and the bridge's mend in its spine
 include = "signoff/pemba_ceg.limits.toml"
 design = "designs/pemba_ceg_eco.json"
 patience = 2
@@ -19,19 +19,21 @@ gds = "$top/6_final.gds"
 from_ns = "injection_from_ns"
 to_ns = "injection_to_ns"
 
-# The top keeps its frozen routed database and takes the ECO partition's views and GDS.
+# The top is a new run of the frozen top's flow around the ECO partition's views and GDS, with the
+# configuration bridge's mend in its spine. It keeps the frozen top's ports, pins, pin order and
+# outline.
 [frozen]
 start = "build/pemba_ceg/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # One SDC serves both modes, which it tells apart by SIGNOFF_MODE.
 [[mode]]
 name = "func"
-sdc = ["flow/pemba_ceg/pemba_ceg.sdc"]
+sdc = ["flow/pemba_ceg_eco/pemba_ceg.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/pemba_ceg/pemba_ceg.sdc"]
+sdc = ["flow/pemba_ceg_eco/pemba_ceg.sdc"]
 
 # Port budgets beyond the specification's functional ones: the scan ports in both modes, and the
 # functional ports in shift mode, where they keep their functional budgets.
@@ -73,6 +75,13 @@ modes = ["shift"]
 input_ns = [0.0, 1.375]
 output_ns = [0.0, 1.375]
 
+# hresetn rises on an hclk edge with the AHB-Lite bus, so it keeps the bus's input budget in both
+# modes.
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.375]
+
 # The partition, hardened once and placed four times, with a timing view for each corner.
 [[macro]]
 name = "ceg_stream"
@@ -112,8 +121,13 @@ reason = "The AHB-Lite slave decodes the byte address up to bit 14 and takes a t
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
-reason = "Both resets are asynchronous at their pins, and each enters a two-flop synchronizer in its own domain."
+from = ["rst_n"]
+reason = "The core reset is asynchronous at its pin and enters a two-flop synchronizer on clk."
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "The fabric reset rises just after an hclk edge, as AHB-Lite requires, and is timed as an hclk input, but it may fall at any time. Its one register in the slave can then settle a cycle late and the slave's flops disagree for one edge. The reset lasts at least 8 cycles, every flop is reset from the next edge, and the held values change only on a launch, which the reset stops (pemba-ceg codeword error generator, section Clocks and resets)."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -128,4 +142,4 @@ reason = "The held address, write flag and write data stand still from before re
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_master.answer_*"]
-reason = "The held read data and error flag stand still from before ack rises until req falls, and the fabric side takes them on the synchronized ack."
+reason = "The held read data and error flag are written only in the cycle in which ack rises, and no reset clears them. They stand still until the core side takes the next request, which the fabric side raises only when its synchronized ack and busy are both low, and busy stays high until ack has fallen. The fabric side takes them on the synchronized ack."

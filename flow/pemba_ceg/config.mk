@@ -12,7 +12,9 @@ export PLATFORM        = asap7
 # black box here, and its hardened views stand in for it from the floorplan on.
 TOP_RTL ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/pemba_ceg.json))
 export VERILOG_FILES     = $(TOP_RTL)
-export SDC_FILE          = $(TOP_FLOW_DIR)/pemba_ceg.sdc
+# TOP_SDC gives a release's own constraints.
+TOP_SDC ?= $(TOP_FLOW_DIR)/pemba_ceg.sdc
+export SDC_FILE          = $(TOP_SDC)
 export SYNTH_BLACKBOXES  = ceg_stream
 # The partition's memories are read from their Liberty as black boxes too, because the frontend
 # resolves every module that the sources name.

@@ -16,7 +16,7 @@ read_spef $spef
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 sta::redirect_string_begin
-read_sdc $::env(TOP_FLOW_DIR)/pemba_ceg.sdc
+read_sdc $::env(TOP_SDC)
 set sdc_messages [sta::redirect_string_end]
 set sdc_warnings [regexp -all -line {^.*(Warning|WARNING).*$} $sdc_messages]
 set_propagated_clock [all_clocks]

@@ -9,7 +9,7 @@ read_spef $spef
 # functional mode, with the SDC's port drivers and loads
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW_DIR)/pemba_ceg.sdc
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 set handoff $::env(HANDOFF_DIR)

@@ -64,7 +64,7 @@ proc write_stage {name} {
 # The flow's constraints, and wire parasitics from placement on
 proc read_constraints {} {
     global platform
-    read_sdc $::env(TOP_FLOW_DIR)/pemba_ceg.sdc
+    read_sdc $::env(TOP_SDC)
     source $platform/setRC.tcl
     # The platform estimates clock wires at 51 ohm/um, but the trees are routed on M4 to M7, and M5
     # (19 ohm/um) is the closer estimate.
