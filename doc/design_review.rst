@@ -5,7 +5,8 @@ Design review
 The plan was reviewed twice against the requirements, by working concrete
 cases through it, and the plan of the PAM4 value mode ECO once more before its
 RTL was written (cases E1 to E6). Cases F1 to F5 were found later in what
-had been built and recorded at the freeze. Each case below failed on the plan
+had been built and recorded at the freeze, and F6 and F7 in the released
+bridge, whose mend has a section of its own. Each case below failed on the plan
 or the record as first written. The fix is in the specification, and the
 last column names the testbench run (``+test=NAME`` of the top-level
 testbench) or the flow run that covers it. The plan of the power recovery
@@ -140,6 +141,54 @@ for release 1.1 had a review of its own, in the last section.
      - low
      - The README's target table gives the estimate, the synthesized and the routed counts with the reason.
      - README
+
+Configuration bridge mend
+=========================
+
+Two faults of the configuration bridge were found in the released design
+(F6 and F7). Their mend changes the plan's reset synchronizers, so it was
+reviewed by working cases through the changed specification and RTL before
+its layout (B1 to B4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 38 14
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F6
+     - ``hresetn`` released between two ``hclk`` edges, then a word write to ``SCRATCH`` whose address phase is sampled at the next edge but one. The slave, two synchronizer edges behind the bus, drove its reset values, so the write got a zero-wait OKAY and was lost. A read of ``SPINE_ID`` there returned 0.
+     - high
+     - ``hresetn`` rises on an ``hclk`` edge, as AHB-Lite requires, and the slave registers it once, so it leaves the reset on the bus's edge. The constraints time it with the AHB-Lite inputs.
+     - ``fabric_reset``, ``both_resets``, ``make bridge-guard``
+   * - F7
+     - A ``SPINE_ID`` read with ``rst_n`` falling 6.25 to 12.5 ns after its address edge. The core reset cleared the answer with ``ack``, while ``ack``'s rise was still in the slave's synchronizer and ``blocked`` ran behind it, so the read ended OKAY with 0 (53 wrong answers in 480 trials of a 250 ps sweep).
+     - high
+     - The answer registers stay out of the core reset, so the slave takes either the answer given before the reset or ERROR. The crossing waiver's reason says so.
+     - ``core_reset``, ``make bridge-guard``
+   * - B1
+     - The fall of ``hresetn`` is asynchronous, but the constraints time it with its rise. A fall just before an edge can leave the slave's register undecided, so the slave's flops disagree for one edge, and no document gave the argument that this is harmless.
+     - medium
+     - The specification gives the argument (the reset lasts 8 cycles, every flop is reset from the next edge, held values change only on a launch), the integration notes ask the chip to time only the rise, and the crossing list names ``hresetn`` with that reason.
+     - specification, *Clocks and resets*
+   * - B2
+     - No test of the released bench presents a transfer at the second edge after ``hresetn`` rises: the frozen ``fabric_reset`` samples its first address one edge later, so both faults passed it.
+     - medium
+     - The bridge's cases in the ECO bench, which fail on the spine without the mend.
+     - ``make bridge-guard``
+   * - B3
+     - The changed text gave the reset values "from the second edge" without saying whether driven or sampled, gave no answer for an address sampled at the first edge after the fall, and named the extra edge of a late fall on one page only.
+     - low
+     - Both pages give the bounds at the edges where the outputs are sampled, the abandoned transfer at the first edge, and the extra edge.
+     - ``fabric_reset``
+   * - B4
+     - The slave's register on ``hresetn`` feeds about 40 flops, so the scan flow did not see it as a first stage, and chain 19 could end on the one flop that samples the asynchronous fall.
+     - low
+     - The release's top names it in ``SCAN_SYNCHRONIZERS``, so no chain ends on it.
+     - scan stitch of the release's top
 
 Release 1.1 power recovery
 ==========================

@@ -122,10 +122,18 @@ In scan shift both clocks run at 10 ns.
 Resets
 ======
 
-Both resets are asynchronous at their pins and active low. Each enters a
-two-flop synchronizer in its own domain, so it can be asserted and
-released at any time. The timing check bounds each reset from its pin to
-the synchronizer at one core period (941 ps) and has no hold check on it.
+Both resets are active low. ``rst_n`` is asynchronous at its pin and enters
+a two-flop synchronizer, so it can be asserted and released at any time.
+The timing check bounds it from its pin to the synchronizer at one core
+period (941 ps) and has no hold check on it. ``hresetn`` is the fabric's
+AHB-Lite ``HRESETn``: it can be asserted at any time but must rise just
+after an ``hclk`` edge, within the AHB-Lite input budget below, because the
+slave registers it once and leaves the reset on the same edge as the bus.
+The block's constraints and views time both edges, but the chip needs to
+meet the budget only on the rise, since a fall that misses it only starts
+the slave's reset one edge later. The freeze's spine passed ``hresetn``
+through a synchronizer instead, and left the reset two ``hclk`` edges after
+the bus.
 
 ===========  =====  ======  =========================  ===================================
 reset        edge   clock   minimum length             clears
@@ -158,15 +166,15 @@ ports                       clock   input delay           output delay
 ``tx_out_*``                clk                           423 ps
 ``rx_in_data``              clk     471 ps
 ``rx_out_data``             clk                           376 ps
-``ahb_*``                   hclk    1.375 ns              1.375 ns
+``ahb_*``, ``hresetn``       hclk    1.375 ns              1.375 ns
 ``scan_in``, ``scan_out``   clk     94 ps, shift 4 ns     94 ps, shift 4 ns
 ==========================  ======  ====================  ====================
 
 The scan budgets are 10% of the period in func mode and 40% in shift.
 Chain 19's ports (``scan_in[19]`` and ``scan_out[19]``) count against
 ``hclk``, with 250 ps in func mode. ``scan_en`` is held constant in each
-mode and has no budget, and the resets are bounded from their pins as
-described under `Resets`_.
+mode and has no budget, and ``rst_n`` is bounded from its pin as described
+under `Resets`_.
 
 In shift mode the functional ports keep their functional budgets. The
 partition's own budgets, from which the top's flat timing closes in all

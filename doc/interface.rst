@@ -22,7 +22,7 @@ tx_out_sync       out    1       south  ``tx_in_sync``, 4 cycles later
 rx_in_data        in     800     south  analyzer receive word
 rx_out_data       out    800     north  ``rx_in_data``, exactly 2 cycles later
 hclk              in     1       north  fabric clock, 2.5 ns
-hresetn           in     1       north  fabric reset, asynchronous, active low
+hresetn           in     1       north  fabric reset, active low, rises on ``hclk``
 ahb_hsel          in     1       north  AHB-Lite slave select
 ahb_haddr         in     32      north  byte address, bits 31:15 are not decoded
 ahb_htrans        in     2       north  IDLE, BUSY, NONSEQ, SEQ
@@ -173,11 +173,16 @@ AHB-Lite responses
 ==================
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
-high. IDLE and BUSY get a zero-wait OKAY.
+high. IDLE and BUSY get a zero-wait OKAY. The slave leaves the fabric reset
+on the first ``hclk`` edge at which ``hresetn`` is high, as the bus does, so
+the first transfer after the reset, whose address phase is sampled at the
+next edge, is answered like any other.
 
 ==================================================  =========================================
 condition, checked in this order                    response
 ==================================================  =========================================
+``hresetn`` low at the edge before the address      none, the slave is in reset and takes
+phase                                               nothing (the bus presents IDLE then)
 ``ahb_hsize`` not 2, or ``ahb_haddr[1:0]`` not 0    ERROR, no access
 window code 5 to 7                                  ERROR, no access
 core domain in reset                                ERROR, no access
@@ -188,9 +193,13 @@ otherwise                                           OKAY after the core side ans
 ERROR takes the usual two cycles (``ahb_hreadyout`` low then high, with
 ``ahb_hresp`` high in both). Register transfers insert wait states
 (``ahb_hreadyout`` low) until the core side answers, typically 8 to 12
-``hclk`` cycles. The fabric reset passes a two-flop synchronizer, so from the third ``hclk``
-edge after ``hresetn`` falls until the reset ends ``ahb_hreadyout`` is high
-and ``ahb_hresp`` low.
+``hclk`` cycles. The slave registers ``hresetn`` once, so ``ahb_hreadyout``
+is high and ``ahb_hresp`` low at every ``hclk`` edge from the third after
+``hresetn`` falls up to the second after it rises, at which the first
+transfer after the reset is sampled. A fall that comes too close to an edge
+can take one edge more. A transfer under way when ``hresetn`` falls, even one
+whose address phase is sampled at the first edge after the fall, is
+abandoned, and may show an OKAY that the bus, being in reset, ignores.
 
 Where requests meet
 ===================
@@ -218,8 +227,15 @@ FIFO without a complete map at a boundary   The codeword is sent error-free and 
 status counter read and increment           The read returns the value of one cycle between ``cfg_valid``
                                             and ``cfg_done``. An increment in that cycle shows in the next
                                             read, and none is lost.
-register transfer and core reset            The transfer ends with ERROR. A write that the core side took
-                                            before the reset may have landed, and the reset clears it.
+register transfer and core reset            The transfer ends with ERROR, or, where the core side answered
+                                            before the reset, with that answer, since the reset does not
+                                            clear it. An OKAY read then returns the register's value from
+                                            before the reset. A write that the core side took before the
+                                            reset may have landed, and the reset clears it.
+register transfer at the end of the fabric  A transfer whose address phase is sampled at the second
+reset                                       ``hclk`` edge after ``hresetn`` rises, or later, is carried
+                                            as any other. It waits only for the synchronized ``busy`` of
+                                            a transfer that the reset abandoned.
 register transfer and fabric reset          The fabric side abandons it and the core side completes it, so
                                             a write that the core side took lands. The next transfer starts
                                             only once the synchronized ``busy`` is low.

@@ -119,7 +119,9 @@ occupancy map at the lowest ``p >= s`` for which symbols ``p`` to ``p + L - 1``
 are all free and ``p + L - 1 <= 543``. If there is none, the search runs again
 from ``p = 0``. A burst with no free span anywhere is dropped and counted. The
 symbols of a placed burst are marked as errored. Bursts never overlap, so the
-codeword's count of errored symbols is the sum of its placed lengths.
+codeword's count of errored symbols is the sum of its placed lengths. Placed
+bursts can abut, so an error run on the line can be longer than any drawn
+length. The tables set the drawn bursts.
 
 Placement ring
 --------------
@@ -214,15 +216,20 @@ line block: if ``ENABLE`` is set in the cycle that ``line_sync`` is asserted,
 and the stream is idle and aligned, the block that this ``line_sync``
 announces is the start block. At the start every generator loads its seed,
 the counters and the histogram are cleared, and the engine begins drawing.
+The first ``line_sync`` after reset only aligns the partition, so an enabled
+stream starts at the next one. A realigning ``line_sync`` also starts an idle,
+enabled stream, and counts in the new run's ``REALIGNS``.
 
 The image stays zero for the whole start block (136 cycles), while the ring,
 the writer and the FIFO fill. The first codeword of the next block is the
 first one injected. The first map is complete within about 100 cycles of the
-start, so it is ready in time. From then on, every codeword of the line
+start, so it is ready in time. A realignment in the start block ends it, and
+injection begins at the new phase 0. From then on, every codeword of the line
 takes the next map of the FIFO if that map is completely written, and is
 otherwise sent error-free and counted as an underflow. In steady operation
 the engine is faster than the line, the FIFO stays full and no underflow
-occurs.
+occurs. After a switch back from rate-test mode, the codewords at the next
+two boundaries may also find no complete map.
 
 An errored symbol gets a random nonzero value. The image word of cycle
 ``S + j``, where ``S`` is the first cycle of the start block, uses the state
@@ -277,8 +284,11 @@ engine's rate as a difference of ``RUN_CYCLES`` over a difference of
 ``RATE_TEST`` is taken at the start and at every codeword boundary, like
 ``ENABLE``. When it is cleared during a run, the output stage discards the
 FIFO words of the map that it was reading, through its last beat, and counts
-one discard. If it was between two maps, nothing is discarded or counted. The codeword at the switching boundary is sent error-free and
-counted as an underflow, and normal rules apply from the next boundary. When
+one discard. If it was between two maps, nothing is discarded or counted. The codeword at
+the switching boundary is sent error-free and counted as an underflow, and
+normal rules apply from the next boundary. A switch inside the start block
+counts no underflow. At a boundary that stops the stream, a cleared
+``RATE_TEST`` counts nothing. When
 it is set during normal operation, the switch happens at a boundary, where no
 map is partly sent.
 
@@ -287,8 +297,11 @@ PAM4 value mode
 
 The 800G line carries each pair of bits as one PAM4 symbol, Gray-coded, so
 that a one-level slip of the signal flips exactly one bit of the pair. With
-``PAM4`` = 1 in ``CTRL`` an errored symbol shows that kind of error: its
-10-bit value flips exactly one bit in each PAM4 symbol that it disturbs. The
+``PAM4`` = 1 in ``CTRL`` an errored symbol flips exactly one bit in each PAM4
+symbol that it disturbs. The image is XORed onto data that the generator
+does not see, so such a flip is a one-level slip only from levels 1 and 2.
+With the Gray levels 00, 01, 11 and 10, a flipped most significant bit turns
+00 into 10 and 10 into 00, which is a jump of three levels. The
 10-bit symbol holds five PAM4 symbols, bits ``2k+1:2k`` for ``k`` = 0 to 4,
 with bit ``2k+1`` as the most significant bit of PAM4 symbol ``k``. In an
 image lane these are bits ``10i+2k+1:10i+2k``.
@@ -330,7 +343,10 @@ When ``line_sync`` arrives in a cycle other than the one that the partition's
 phase counter expects, the partition takes the new phase and counts a
 realignment. A codeword being sent is cut there: its remaining symbols are
 zero, the rest of its map is discarded from the FIFO through the last beat
-and one discard is counted. The next codeword boundary of the new phase then
+and one discard is counted. The codeword cut is the one that the old phase
+sends in the first image word of the new phase, so a codeword whose boundary
+falls before that word is started, counted and cut. In rate-test mode a
+realignment only takes the new phase. The next codeword boundary of the new phase then
 follows the normal rules, so it takes the next complete map. The spine masks
 the images while this happens (see `Line phase`_). The first ``line_sync``
 after reset only aligns the counter and is not counted.
@@ -378,14 +394,16 @@ Line phase
 
 The spine counts the phase of the words on ``tx_in_data``. After reset it is
 unlocked, sends no ``line_sync`` and masks the images. The first
-``tx_in_sync`` locks it. While it is locked:
+``tx_in_sync`` locks it. The spine sees ``tx_in_sync`` from the third ``clk``
+edge after ``rst_n`` rises. While it is locked:
 
 * A phase-0 word without ``tx_in_sync`` counts in ``SYNC_MISSED``, and the
   counter runs on.
 * ``tx_in_sync`` on a word of any other phase realigns the counter, so that
   this word has phase 0, and counts in ``SYNC_MOVED``. The spine then masks
   the images, from that word until the next phase-0 word, so that no image
-  of the old phase reaches the line.
+  of the old phase reaches the line. A ``line_sync`` already sent stands,
+  and the partitions realign at the next one.
 * ``line_sync`` is sent for every block, north and south as above.
 
 Configuration
@@ -423,24 +441,37 @@ hclk      2.5 ns       AHB-Lite slave and the fabric side of the bridge
 The clocks are asynchronous. In scan shift both run at 10 ns with
 ``scan_en`` = 1.
 
-Both resets are asynchronous at their pins and active low. Each passes a
-two-flop synchronizer in its own domain, and every flop after it is reset
-synchronously. The core reset is registered once more at the top before it
-reaches each partition, and once inside. Every clock gate's enable includes
-its domain's reset, so every flop behind a gate sees the reset edge.
+Both resets are active low, and every flop is reset synchronously. ``rst_n``
+is asynchronous at its pin and passes a two-flop synchronizer. The core reset
+is then registered once more at the top before it reaches each partition,
+and once inside. ``hresetn`` follows the AHB-Lite rule for ``HRESETn``: it
+can fall at any time and rises just after an ``hclk`` edge. The slave
+registers it once, with no synchronizer, so that it leaves the reset on the
+same edge as the bus and takes the bus's first transfer. A fall close to an
+edge can leave that register undecided for one cycle, and the slave's flops
+can then disagree for one edge. Every flop is reset from the next edge on,
+and the held values change only when a request is launched, which the reset
+stops, so this is harmless. Every clock gate's
+enable includes its domain's reset, so every flop behind a gate sees the
+reset edge.
 
 Core reset
 ----------
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles. The core reset
 clears the partitions, the configuration master, the line phase unit and the
-core side of the bridge. The image is zero during it and the transmit and
+core side of the bridge, apart from the bridge's answer registers. The image is zero during it and the transmit and
 receive data keep flowing. While the core domain is in reset, the slave
 answers ERROR to every transfer, and a transfer that was waiting for the core
-side ends with ERROR. A write that the core side had taken may or may not
+side ends with ERROR. The one exception is a transfer that the core side had
+answered just before the reset: the reset does not clear the answer, and the
+slave can still see ``ack`` for two or three ``hclk`` edges, so the transfer
+may end with that answer instead. A write that the core side had taken may or may not
 have reached its register before the reset, which clears it anyway. After
 the reset the core side takes a request only once it has seen ``req`` low,
-and until then the slave still sees the core domain as in reset.
+and until then the slave still sees the core domain as in reset. From three
+``clk`` and three ``hclk`` cycles (10.3 ns) after ``rst_n`` rises, the slave
+answers transfers normally.
 The minimum length lets the fabric side see the reset through its
 synchronizer (three ``hclk`` cycles, 7.5 ns) with margin, and lets the
 reset reach every partition flop through its four register stages.
@@ -449,12 +480,18 @@ Fabric reset
 ------------
 
 ``hresetn`` must be held low for at least 8 ``hclk`` cycles. It clears the
-AHB-Lite slave and the fabric side of the bridge, except the synchronizer of
-``busy`` and the held address and data, which keep their values. The core
+AHB-Lite slave and the fabric side of the bridge, except the synchronizers of
+``ack``, ``busy`` and ``blocked`` and the held request, address and data,
+which keep their values. The core
 domain keeps running and the partitions keep injecting. A transfer that was
 under way is abandoned on the fabric side, while the core side completes it,
-so a write that the core side has taken lands. After the reset the slave
-starts a transfer only once the synchronized ``busy`` is low.
+so a write that the core side has taken lands. This includes a transfer
+whose address phase is sampled at the first ``hclk`` edge after ``hresetn``
+falls. The slave is in reset from the second edge after the fall (the third,
+where the fall comes too close to the first) up to the first edge at which
+``hresetn`` is high again. It takes a transfer at the next edge, which is the
+first at which the bus can present one, and starts it on the core side only
+once the synchronized ``busy`` is low.
 
 The minimum length covers the round trip of a request that the core side
 took just before ``req`` fell: ``req`` reaches the core side within three

@@ -552,8 +552,64 @@ proves it in about a minute. The same miter with ``held_pam4`` loaded from
 ``pam4_mode`` (``HELD_PAM4_LOAD=pam4_mode``) fails with a trace of 52
 cycles. The check runs in CI.
 
+Configuration bridge
+====================
+
+The release's spine takes the mend of two bridge faults (``eco/bridge_rtl.patch``),
+and the ECO bench tests it with ``eco/bridge_tb.patch``, applied after the
+PAM4 patches. The new cases go into three existing runs, since the bench has
+its twelve:
+
+==============  ==================================================================
+run             added after the run's frozen test
+==============  ==================================================================
+fabric_reset    Three rounds of a ``SCRATCH`` write and a ``SPINE_ID`` read whose
+                address phase is sampled at the second ``hclk`` edge after
+                ``hresetn`` rises, the first at which the bus can present one.
+                Each must answer OKAY. The write must read back, and the read
+                must return 0x50454D42.
+both_resets     The same first-cycle write and read with ``rst_n`` released
+                together with ``hresetn``. ERROR is allowed here, since the core
+                domain is still in reset. An OKAY write must read back, an
+                ERROR write must leave ``SCRATCH`` at its reset value of 0, and
+                an OKAY read must return 0x50454D42.
+core_reset      A core reset of 16 to 20 cycles swept in quarter ``clk`` periods
+                (235 ps), from the ``hclk`` edge that samples the address to two
+                ``hclk`` cycles past the longest transfer without a reset, across
+                a ``SPINE_ID`` read, a read of the unused spine word 0x005 and a
+                write to ``SPINE_ID``, 324 trials in all. Only the ``SPINE_ID``
+                read may answer OKAY, and then with 0x50454D42. After each reset
+                a ``SPINE_ID`` read must complete OKAY within eight tries, and
+                the sweep must show both answers of the first read.
+==============  ==================================================================
+
+In signoff's bench check of the ECO top configuration, the sweep's first
+read answered OKAY in 67 trials and ERROR in 41, and every first-cycle
+transfer after the fabric reset alone answered OKAY. The cases add about
+0.4 s to the twelve runs. ``make bridge-guard`` (a CI step) builds the bench
+on the ECO copy without the mend and requires all three runs to fail with
+the message of their fault, for example "read of 00004010 (SCRATCH after an
+OKAY write in the first hclk cycle after the fabric reset) reads 11111111,
+expected 22222222" and "read of 00004014 (core reset 7.998 ns after the
+address edge) answers OKAY, expected ERROR". On that copy, with the bench's limit of 20
+failures lifted in a scratch copy, the sweep gave 60
+wrong answers in its 324 trials, all with the reset 8.0 to 14.8 ns after
+the address edge. The guard itself fails where the runs pass, as it did on a
+copy of the mended RTL.
+
 Known weaknesses
 ================
+
+* The bridge's first-cycle cases release ``hresetn`` at one phase only,
+  half an ``hclk`` cycle after an edge, with the bus idle during the reset.
+  With both resets the run reaches only the ERROR answer, so its OKAY branch
+  was exercised only on the spine without the mend.
+* The core reset sweep is deterministic, so the ``clk`` phase at the edge
+  that samples each address is whatever each trial gets. It covers spine
+  words only, not the partition windows.
+* The locked bench's bus monitor still describes the fabric reset as seen
+  through a two-flop synchronizer and checks its reset values only from the
+  fourth edge, which is looser than the interface's rule.
 
 * The bench checks the boundary rule of the ``pam4`` run against the start
   rule only, so a fault that moves both, such as ``CTRL`` written a cycle
