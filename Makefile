@@ -215,8 +215,9 @@ signoff-eco-levels:
 signoff-checks: scan-shift-stream scan-shift-top flat-timing targets
 
 # the own checks on the ECO databases, the four-state check and the pam4 run with port monitors
-# on the ECO RTL, and the count of touched instances
-signoff-eco-checks: eco-touched
+# on the ECO RTL, the bridge's tests on the spine without its mend, and the count of touched
+# instances
+signoff-eco-checks: eco-touched bridge-guard
 	$(MAKE) CHECKS_STREAM_ODB=$(ECO_STREAM_RESULTS)/6_final.odb CHECKS_TOP_ODB=$(ECO_TOP_BUILD)/6_final.odb \
 		CHECKS_STREAM_SIGNOFF=build/signoff/ceg_stream_eco CHECKS_TOP_SIGNOFF=build/signoff/pemba_ceg_eco \
 		CHECKS_TOP_SDC=$(ECO_TOP_SDC) \
