@@ -124,15 +124,17 @@ Sign-off
 ========
 
 ``signoff/ceg_stream_eco.toml`` and ``signoff/pemba_ceg_eco.toml`` include the
-same limits as the frozen levels. Their ``[frozen]`` tables start from the
-frozen routed databases and keep the outline, the pins, the pin order and
-every placed instance. A goal
-bounds the sum of ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved`` at 1,751. The equivalence check compares the ECO netlist with
-the ECO RTL synthesized by the frozen synthesis script.
+same limits as the frozen levels. The partition's ``[frozen]`` table starts
+from the frozen routed database and keeps the outline, the pins, the pin
+order and every placed instance. A goal bounds the sum of ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` at 1,751. The
+equivalence check compares the ECO netlist with the ECO RTL synthesized by
+the frozen synthesis script.
 
-The top keeps its routed database. It takes the ECO partition's Liberty at
-SS, TT and FF and its GDS, and ``scripts/compare_lef.py`` checks that the
-ECO partition's LEF has the frozen one's outline, pins and layers, since no
-sign-off check compares two abstracts. Any repair that the top then needs is
-an ECO on the top's routed database too.
+The release's top is a new run of the frozen top's flow around the ECO
+partition's Liberty at SS, TT and FF and its GDS, because its spine also
+carries the configuration bridge's mend (``eco/bridge_rtl.patch``). Its
+``[frozen]`` table keeps the frozen top's ports, pins, pin order and
+outline. ``scripts/compare_lef.py`` checks that the ECO partition's LEF has
+the frozen one's outline, pins and layers, which the top's floorplan is made
+for, since no sign-off check compares two abstracts.

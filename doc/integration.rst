@@ -8,14 +8,14 @@ clock ``clk`` at 1.0625 GHz (941 ps) and the fabric clock ``hclk`` at
 400 MHz, and uses the metal layers M1 to M7. M8 and M9 are free over the
 whole block.
 
-These notes describe the released design, which carries the PAM4 value mode
-ECO in all four partitions. Measured figures come from the ECO's sign-off
-runs, run r12 for the partition and run r13 for the top, which the release
-runs r15, r16 and r18 reproduced byte for byte, and the timing views from the
-hand-off of run r17. Each table names its run. The ECO keeps the outline, the
-pins and the macros, so most figures equal those of the freeze (runs r6 and
-r8), and the freeze's figure is given beside the release's only where the
-two differ.
+These notes describe release 1.0.2, which carries the PAM4 value mode ECO
+in all four partitions and the configuration bridge's mend in the spine.
+The partition's figures come from the ECO's sign-off run r12, which run r25
+gave again figure for figure, and the top's from run r25, the release's new
+top. Each table names its run, and a table that was not measured again on
+the new top says so. The release keeps the outline, the pins and the
+macros, so most figures equal those of the freeze (runs r6 and r8), and the
+freeze's figure is given beside the release's only where the two differ.
 
 Outline and placement
 =====================
@@ -97,20 +97,22 @@ earliest and the latest nominal arrival, from the clock pin, at every
 register and macro clock pin of the block, in the spine and inside the four
 partitions. At TT the earliest ``clk`` sink is a spine register and the
 latest is a partition's histogram macro. The figures are for a rising edge
-at the pin, from the release views of run r17.
+at the pin, from the release views of run r25.
 
 =======  ==========  ========  =================  =================  =================
 clock    pin         period    SS                 TT                 FF
 =======  ==========  ========  =================  =================  =================
-clk      south, M7   941 ps    361.4 to 446.8 ps  276.7 to 346.6 ps  224.7 to 289.2 ps
-hclk     north, M7   2.5 ns    55.6 to 62.3 ps    41.8 to 47.5 ps    34.0 to 39.0 ps
+clk      south, M7   941 ps    364.1 to 441.4 ps  276.7 to 342.0 ps  225.8 to 285.2 ps
+hclk     north, M7   2.5 ns    55.1 to 61.5 ps    41.3 to 46.7 ps    33.5 to 38.2 ps
 =======  ==========  ========  =================  =================  =================
 
-For a falling edge the ``clk`` figures are 400.1 to 487.1 ps at SS, 299.3
-to 370.7 ps at TT and 232.9 to 305.5 ps at FF. The freeze's views differ
-from these by at most 1.7 ps (the latest ``clk`` sink at 445.2, 345.3 and
-288.0 ps), because the ECO moved some of the partitions' clock wires and
-added hold buffers beside them (*PAM4 value mode as an ECO*).
+For a falling edge the ``clk`` figures are 403.4 to 481.5 ps at SS, 299.5
+to 365.8 ps at TT and 234.1 to 300.9 ps at FF. Release 1.0.1's views gave
+361.4 to 446.8, 276.7 to 346.6 and 224.7 to 289.2 ps for a rising edge (run
+r17). The mean ``clk`` insertion of release 1.0.2 lies 1.1 to 2.4 ps before
+release 1.0.1's at every corner and edge, and its spread is 4.6 to 8.9 ps
+narrower (``scripts/check_insertion.py`` against
+``scripts/insertion_release.txt``).
 
 Inside the partition, the views of ``ceg_stream`` give 237.9 to 304.4 ps at
 SS, 178.1 to 228.9 ps at TT and 144.1 to 186.4 ps at FF from its clock pin.
@@ -245,20 +247,21 @@ parasitics, on the activity of the testbench's ``workload`` run between
 its ``injection_from_ns`` and ``injection_to_ns`` figures: 3,485 cycles in
 which all four streams inject worst-case codewords (16 bursts of 32
 symbols) on the line. Each partition counts at its own run's power in the
-top's figure. The figures are those of run r19, on the released databases.
+top's figure. The partition's figures are those of run r19, and the top's
+those of run r25.
 
 ==============  ======  ==============  ==============================
 level           limit   power           IR drop
 ==============  ======  ==============  ==============================
 ``ceg_stream``  1.5%    52.73 mW        1.44% (VSS, 10.1 mV)
-``pemba_ceg``   1.5%    233.00 mW       1.05% (VDD, 7.37 mV)
+``pemba_ceg``   1.5%    232.97 mW       1.07% (VDD, 7.50 mV)
 ==============  ======  ==============  ==============================
 
 The partition's worst drop is at the histogram macro, the top's at a clock
-buffer of the spine. The spine draws 22.10 mW of the top's figure. At the
-freeze the partition drew 52.55 mW and the block 232.29 mW. Until release
-1.0.1 the figures averaged the whole run instead, 54.83 mW and 240.23 mW
-with the top's drop at 1.01%. That run is mostly configuration with the
+buffer of the spine. The spine draws 22.07 mW of the top's figure (22.10 mW
+in release 1.0.1). At the freeze the partition drew 52.55 mW and the block
+232.29 mW. Until release 1.0.1 the figures averaged the whole run instead,
+54.83 mW and 240.23 mW with the top's drop at 1.01%. That run is mostly configuration with the
 streams stopped, in which a partition draws about 58 mW, more than while it
 injects, because its placement ring keeps turning (*Power recovery for
 release 1.1*).
@@ -276,11 +279,12 @@ chains     through                       clock   flops
 0 to 15    partitions, stream ``s`` on   clk     1,877, and 1,886 on chain
            ``4s`` to ``4s + 3``                  ``4s + 2``
 16 to 18   spine                         clk     1,462
-19         spine                         hclk    107
+19         spine                         hclk    106
 =========  ============================  ======  ===========================
 
 The chain lengths are those that the scan shift check traced on the
-layouts of runs r12 and r13. The ECO added nine flops to the third chain of
+layouts of runs r12 and r25. Chain 19 had 107 flops before the bridge's
+mend replaced the fabric reset's two-flop synchronizer by one register. The ECO added nine flops to the third chain of
 each partition, which has 1,877 at the freeze like the others. SDFH has only a QN output, so every stage holds the inverse of
 the one before it, and patterns must follow the netlist's chains. The
 clock gates take ``scan_en`` on their SE input, so every clock runs during
@@ -302,9 +306,10 @@ PAM4 value mode ECO
 The PAM4 value mode was added after the freeze as an ECO on the routed
 partition (*PAM4 value mode as an ECO*). The outline, the pins and their
 order and the macros stay as frozen, and one ECO database serves all four
-copies. The top keeps its routed database and takes the ECO partition's
-Liberty at SS, TT and FF and its GDS. The released partition views are the
-ECO's.
+copies. The released partition views are the ECO's. The top is a new run of
+the frozen top's flow around them, since its spine carries the
+configuration bridge's mend, and keeps the frozen top's ports, pins, pin
+order and outline.
 
 Two checks stand beside the ECO's sign-off. ``scripts/compare_lef.py``
 compares the ECO partition's LEF with the frozen one (outline, class,
@@ -379,8 +384,8 @@ apply its own. It derates the clock-to-output arcs like any cell delay, but
 not the setup and hold constraints, which hold the data and clock paths
 inside the block. Timed with the block's 5% of on-chip variation, the worst
 constraint of each group is larger than the view's by the figures below
-(release views, run r17), and the chip should allow for them at these
-ports.
+(release 1.0.1's views, run r17, not measured again on release 1.0.2's),
+and the chip should allow for them at these ports.
 
 =============  =================  =================  =================
 top ports      SS setup, hold     TT setup, hold     FF setup, hold
@@ -398,8 +403,9 @@ judge of the top.
 A view also gives each output a single clock-to-output arc, from its latest
 path, which the chip's timer takes for the earliest arrival too. The
 earliest nominal arrival of each group is earlier than the view's arc by the
-figures below (run r17), before any variation, and the chip should allow for
-them in hold checks at its own registers behind these pins.
+figures below (release 1.0.1's views, run r17, not measured again on release
+1.0.2's), before any variation, and the chip should allow for them in hold
+checks at its own registers behind these pins.
 
 ==============  ========  ========  ========
 top ports       SS        TT        FF

@@ -80,7 +80,8 @@ ANALYSIS = build/analysis
 power-analysis:
 	scripts/power_analysis.sh partition $(ECO_STREAM_RESULTS)/6_final.odb build/signoff/ceg_stream_eco \
 		$(ANALYSIS)/ceg_stream_eco
-	scripts/power_analysis.sh top $(ECO_TOP_BUILD)/6_final.odb build/signoff/pemba_ceg_eco $(ANALYSIS)/pemba_ceg_eco \
+	TOP_SDC=$(ECO_TOP_SDC) scripts/power_analysis.sh top $(ECO_TOP_BUILD)/6_final.odb build/signoff/pemba_ceg_eco \
+		$(ANALYSIS)/pemba_ceg_eco \
 		build/signoff/ceg_stream_eco $(ECO_STREAM_BUILD)/views
 
 power-analysis-lp:

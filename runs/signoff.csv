@@ -82,3 +82,21 @@ pemba_ceg_eco,setup_slack_ns,0.092292
 pemba_ceg_eco,synth_cells,10467
 pemba_ceg_eco,timed_endpoints,24878
 pemba_ceg_eco,wire_length_um,316631
+pemba_ceg_lp,bench_codeword_cycles,20.02
+pemba_ceg_lp,bench_injection_cycles,3485
+pemba_ceg_lp,bench_injection_from_ns,26624.7
+pemba_ceg_lp,bench_injection_to_ns,29904
+pemba_ceg_lp,cell_area_um2,2584.52
+pemba_ceg_lp,core_area_um2,69646.8
+pemba_ceg_lp,die_area_um2,69836.6
+pemba_ceg_lp,excepted_endpoints,348
+pemba_ceg_lp,exceptions,8
+pemba_ceg_lp,hold_slack_ns,0.003228
+pemba_ceg_lp,max_delays_ns,0.941
+pemba_ceg_lp,period_ns,0.941
+pemba_ceg_lp,power_mw,168.634
+pemba_ceg_lp,setup_slack_ns,0.086927
+pemba_ceg_lp,spine_power_mw,19.609
+pemba_ceg_lp,synth_cells,10467
+pemba_ceg_lp,timed_endpoints,24878
+pemba_ceg_lp,wire_length_um,316703

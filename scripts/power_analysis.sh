@@ -36,7 +36,7 @@ if [ "$level" = partition ]; then
     hold_libraries=()
 else
     [ -f "$5/report.json" ] || fail "no file $5/report.json"
-    sdc=flow/pemba_ceg/pemba_ceg.sdc
+    sdc=${TOP_SDC:-flow/pemba_ceg/pemba_ceg.sdc}
     added=(--macro-mw "ceg_stream=$5/report.json")
     clock_libraries=(--lib "$6/ceg_stream_{corner}.lib")
     hold_libraries=(--lib "$6/ceg_stream_ff.lib")

@@ -15,40 +15,61 @@ as an ECO in all four partitions: with `CTRL` bit 2 set, an errored symbol
 flips exactly one bit in each Gray-coded two-bit PAM4 symbol that it
 disturbs.
 
-![pemba_ceg routed, with the four partitions around the spine (run r13)](runs/images/pemba_ceg_eco_r13.png)
+![pemba_ceg routed, with the four partitions around the spine (run r25)](runs/images/pemba_ceg_eco_r25.png)
 
 ## Status
 
-Release 1.0.1 is commit 1329a15. The RTL was frozen at commit 49835fc, and
-both levels of the freeze and of the PAM4 ECO are routed, streamed to GDS and
-signed off. One uninterrupted `make signoff` on a clean clone of 1329a15
-(run r18, 2 h 52 min) rebuilt every level to GDS, freeze and ECO, wrote the
-hand-off views twice, with equal checksums, and ran `signoff run --release`
-on all four configurations: SIGNOFF PASS for `ceg_stream`, `pemba_ceg`,
-`ceg_stream_eco` and `pemba_ceg_eco`, under the specification's limits,
-which carry the outlines at the freeze, and with the ECO's `[frozen]`
-tables. The project's own checks passed on both: flat timing in all four
-placed contexts, scan shift through every chain, the targets below, the
-four-state check and the `cfg_valid` timing of the ECO RTL, the ECO's count
-of touched instances, and the check of every Liberty view against the timing
-of its context. The databases of r18 equal those of release 1.0 (commit
-d8ca2dc, run r15) and of runs r6, r8, r12 and r13 byte for byte, and the
-figures below name those runs. The pending list (`signoff/pending`) is
-empty.
+Release 1.0.2 is release 1.0.1 with a mend of the configuration bridge in
+the spine, as an ECO patch (`eco/bridge_rtl.patch`). Release 1.0.1 answered
+OKAY for two accesses that it did not make: a transfer in the first `hclk`
+cycle after `hresetn` rose, and a register transfer whose answer met a
+core reset. Its slave now leaves the fabric reset on the bus's edge, and
+the core side keeps its answer through the core reset. The partitions are
+release 1.0.1's, rebuilt by the same flows. The top is a new run of the
+frozen top's flow around the ECO partition, and keeps the frozen top's
+ports, pins, pin order and outline. For the chip the only change at the
+pins is that `hresetn` must rise within the AHB-Lite input budget after an
+`hclk` edge (*Integration notes*, section *Resets*).
+
+Release 1.0.2 is commit 394427c, and its recorded figures are those of
+commit 4d18019. `make signoff` on a clean clone of 394427c (run r25,
+3 h 42 min) rebuilt every level to GDS, freeze and release, and gave SIGNOFF PASS with `--release` for `ceg_stream`,
+`pemba_ceg`, `ceg_stream_eco` and `pemba_ceg_eco`, under the
+specification's limits, which carry the outlines at the freeze, and with
+the release's `[frozen]` tables. The clone took the top's recorded figures
+from commit 4d18019 during the run, so it was not one uninterrupted run of
+one commit, and its lock check had no `../shared` to compare with (the
+working tree's runs and `signoff lock` passed it). The project's own checks
+passed on both: flat timing in all four placed contexts, scan shift through
+every chain, the targets below, the four-state check, the `cfg_valid`
+timing and the bridge's tests on the ECO RTL, the ECO's count of touched
+instances and a second hand-off with equal checksums. One own check missed:
+in the release's top view at FF the latest AHB-Lite output reads 2.22 ps
+before its context, against the views check's bound of 2 ps, because its
+port buffer drives 10.8 fF of wire to the pin (run r25). Release 1.0.2 is
+therefore not fully signed off. The figures below name their runs.
+
+The RTL was frozen at commit 49835fc, and the freeze (`ceg_stream`,
+`pemba_ceg`) keeps its RTL and databases: on this machine its hand-off
+has the same checksums as release 1.0.1's (run r25), so the
+freeze's figures of runs r6 and r8 and the ECO partition's of run r12
+stand. Release 1.0.1 is commit 1329a15, at which `make pemba_ceg_eco` ran
+`flow/pemba_ceg_eco/abstract.tcl`, the step that put the frozen top's
+routed layout on the ECO partition's abstract. That script is kept in the
+tree but is no longer built.
+
+The pending list (`signoff/pending`) holds the views check above and
+release 1.1's open rows (see below).
 
 Since release 1.0.1, power and the static IR drop are judged on injection
 traffic. The `workload` run prints the window in which all four streams
 inject on the line (3,485 cycles), and every sign-off configuration measures
-power and IR drop there. Run r19 ran `signoff run --release` on the four
-configurations with their databases unchanged from r18: all four gave
-SIGNOFF PASS on the window, at 52.73 mW a partition and 233.00 mW for the
-block, with IR drops of 1.44% and 1.05%. Before r19 the figures averaged
-the whole run (54.83 and 240.23 mW, 1.44% and 1.01%), which is mostly
-configuration with the streams stopped. The commits after 1329a15 add the
-window (25978fb, on which r19 ran), the power, clock and hold buffer
-breakdowns, a histogram model whose test preset needs no write clock edge
-(75c13a1, on which r20 ran), the reference partition below and the plan of
-the next release, and change no RTL, layout or database of the release.
+power and IR drop there. On that window release 1.0.1 drew 52.73 mW a
+partition and 233.00 mW for the block, with IR drops of 1.44% and 1.05%
+(run r19), and release 1.0.2's top draws 232.97 mW with a drop of 1.07%
+(run r25). Before r19 the figures averaged the whole run (54.83 and
+240.23 mW, 1.44% and 1.01%), which is mostly configuration with the streams
+stopped.
 
 Release 1.1 is a power recovery: the released function at 10% less power
 on the window, as a drop-in with the same outline, pins, pin order and clock
@@ -107,25 +128,25 @@ release 1.0. It changes the hand-off, the notes and the tests:
   the partition. The cycle-exact sweeps of the `pam4` run and `make
   prove-eco`, which came after d8ca2dc (run r16), are part of 1.0.1 too.
 
-| target | required | freeze | release (PAM4 ECO) | release 1.1 (r23, r24) | state |
+| target | required | freeze | release 1.0.2 (partition r12, top r25) | release 1.1 (r23, r24) | state |
 |---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps (+56.9 register to register), top +88.7 ps, flat +56.9 ps | partition +44.1 ps (+55.4), top +88.7 ps, flat +55.4 ps | partition +34.7 ps, top +95.3 ps, flat +52.8 ps | met |
-| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | partition +6.4 ps, top +10.5 ps, flat +3.3 ps (all at FF) | partition +5.4 ps (floor +4.6), top +0.4 ps, flat +1.3 ps (floor +1.6) | met |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps (+56.9 register to register), top +88.7 ps, flat +56.9 ps | partition +44.1 ps (+55.4), top +92.3 ps, flat +55.4 ps | partition +34.7 ps, top +95.3 ps, flat +52.8 ps | met |
+| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | partition +6.4 ps, top +12.5 ps, flat +3.6 ps (all at FF) | partition +5.4 ps (floor +4.6), top +0.4 ps, flat +1.3 ps (floor +1.6) | met |
 | cycles per worst-case codeword | <= 21.4 | 20.02 | 20.02 | 20.02 | met |
 | die area, the outline at the freeze | <= 13,364.2 and 69,836.6 um2 | 13,364.1 and 69,836.6 um2 | the same | the same, kept by the frozen check | met |
 | partition utilization | 50% | 49.9% | 50.3% | 48.7% | met (48 to 52%) |
 | channels between partitions | <= 10 um | 4.32 um | 4.32 um | unchanged (the same floorplan) | met |
 | SLVT share of cells | <= 25% | partition 6.8%, top 0% | partition 6.7%, top 0% | partition 8.5%, top not measured | met |
 | receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | the same | not checked | met |
-| static IR drop on the injection window | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.05% (r19) | partition 1.44%, top 1.05% (r19) | partition 0.99%, top 1.07% | met |
-| power at TT on the injection window | reported | partition 52.55 mW, all 232.29 mW (r19) | partition 52.73 mW, all 233.00 mW, spine 22.10 mW (r19) | partition 37.26 mW (goal 47.45), all 168.66 mW (goal 209.70), spine 19.64 mW (goal 19.89) | measured |
+| static IR drop on the injection window | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.05% (r19) | partition 1.44% (r19), top 1.07% | partition 0.99%, top 1.07% | met |
+| power at TT on the injection window | reported | partition 52.55 mW, all 232.29 mW (r19) | partition 52.73 mW (r19), all 232.97 mW, spine 22.07 mW | partition 37.26 mW (goal 47.45), all 168.66 mW (goal 209.70), spine 19.64 mW (goal 19.89) | measured |
 | instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | not an ECO | met |
-| outline, pins, pin order, macro placement kept by the ECO | unchanged | | 0 changes at both levels, the abstract equal | ports, pins, pin order and outline equal release 1.0.1's at both levels (frozen check) | met |
-| scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition | not run | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15, r18) | partition 28/30 and 19/20, top 27/30 and 17/20, 5 of 5 PAM4 faults | partition 29/30 and 18/20, top 28/30 and 17/20, 5 of 5 PAM4 faults | met |
+| outline, pins, pin order, macro placement kept by the ECO | unchanged | | partition: 0 changes, the abstract equal; top: ports, pins, pin order and outline equal the freeze's (frozen check) | ports, pins, pin order and outline equal release 1.0.1's at both levels (frozen check) | met |
+| scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition and 106 on the `hclk` chain (107) | not run | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15, r18) | partition 28/30 and 19/20, top 27/30 and 17/20 (r25), 5 of 5 PAM4 faults | partition 29/30 and 18/20, top 28/30 and 17/20, 5 of 5 PAM4 faults | met |
 | RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5% | met |
 | DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | pass at both levels | pass at both levels | met |
-| cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791; routed 35,547, 16,693 and 158,881 | synthesis 31,792; routed 33,997 | above the estimate |
+| cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791 and 10,467; routed 35,547, 16,799 and 158,987 | synthesis 31,792; routed 33,997 | above the estimate |
 
 The partition is above the estimate because it holds 7,507 flops against
 the plan's 5,700: the placement ring keeps a 544-bit map in each of its four
@@ -159,7 +180,7 @@ failed on the way and what went unchecked.
 |---|---|
 | `rtl/` | SystemVerilog of the frozen design, one module per file: `ceg_*` is the partition, `pemba_*` the top |
 | `lp/` | release 1.1's patches of the RTL, applied after the ECO's by `make lp-src`, which refuses a patch outside `rtl/` |
-| `eco/` | the PAM4 ECO's patches of the RTL, the reference model and the testbench, applied to a copy by `make eco-src`, and in `eco/ports/` the port monitors of `make pam4-ports` |
+| `eco/` | the release's patches, applied to a copy by `make eco-src`: the PAM4 ECO's patches of the RTL, the reference model and the testbench, then the configuration bridge's mend of the spine and its tests; in `eco/ports/` the port monitors of `make pam4-ports` |
 | `models/` | simulation models of the three SRAM macros, written from their LEF and Liberty pins |
 | `model/` | the bit-exact Python reference model and the generator of the golden cases |
 | `tb/` | the self-checking top-level testbench |
@@ -187,6 +208,8 @@ each step below and ends with a line `ci: N passed, M failed`:
   on both levels, and `make mutants` on the top;
 * `make bench-eco`: the ECO copy's model tests and `signoff run --only
   lock,design,bench` of the ECO top configuration;
+* `make bridge-guard`: the bridge's tests on a copy of the released spine
+  without the mend, where each of the three runs that carry them must fail;
 * `make prove-eco`: the proof that the ECO partition's one surviving mutant
   in control logic leaves the image unchanged (SymbiYosys, `abc pdr`);
 * `make pam4-ports`: the ECO testbench's `pam4` run with monitors on two
@@ -201,7 +224,9 @@ each step below and ends with a line `ci: N passed, M failed`:
   changes the testbench;
 * `make bench-lp`, `make ceg_stream_lp-synth` and `make ceg_stream_lp-early`:
   the testbench, synthesis and `signoff run --early` on the synthesized
-  netlist of the release 1.1 partition.
+  netlist of the release 1.1 partition;
+* `make pemba_ceg_eco-synth` and `make pemba_ceg_eco-early`: synthesis of the
+  release's top and `signoff run --early` on its netlist.
 
 The proofs of release 1.1's RTL changes take about 28 minutes and are not
 in CI: `make prove-lp` (k-induction miters of the four changed units against
@@ -209,13 +234,14 @@ the released ones) and `make prove-lp-faults` (each miter must find a fault
 planted in a copy).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the
-freeze and then its ECO (`make ceg_stream_eco`, `make pemba_ceg_eco`), runs
+freeze and then the release (`make ceg_stream_eco`, the partition's ECO,
+and `make pemba_ceg_eco`, the release's top from synthesis), runs
 `signoff run` on all four configurations and runs the project's own checks
 on both: scan shift through every chain, flat timing of both levels in all
 four placed contexts with the sign-off parasitics, the targets that
-`signoff` does not measure, the four-state check and `pam4-ports` on the ECO
-RTL, the count of instances that the ECO touched, the check of the hand-off
-views and a second hand-off. `make handoff` writes the views of both levels
+`signoff` does not measure, the four-state check, `pam4-ports` and
+`bridge-guard` on the ECO RTL, the count of instances that the ECO touched,
+the check of the hand-off views and a second hand-off. `make handoff` writes the views of both levels
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order, with
 checksums) anew from the final databases, for the release in
 `build/handoff/release` and for the freeze in `build/handoff/freeze`.
