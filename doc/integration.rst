@@ -440,25 +440,26 @@ off.
 Release 1.1
 ===========
 
-Release 1.1 is meant to drop in for release 1.0.1. Its ports, pins, pin
-order and outline equal release 1.0.1's at both levels, which sign-off's
-frozen check confirms against release 1.0.1's routed layouts (runs r23 and
-r24). Its power on the injection window is 37.26 mW a partition and
-168.66 mW for the block, of which the spine draws 19.64 mW, against 52.73,
-233.00 and 22.10 mW in release 1.0.1. While every stream is stopped, a
-partition draws 15.98 mW against 57.98 mW.
+Release 1.1 is meant to drop in for release 1.0.1 and 1.0.2, and carries
+release 1.0.2's bridge mend. Its ports, pins, pin order and outline equal
+release 1.0.1's at both levels, which sign-off's frozen check confirms
+against release 1.0.1's routed layouts (runs r23 and r25). Its power on the
+injection window is 37.26 mW a partition and 168.63 mW for the block, of
+which the spine draws 19.61 mW, against 52.73, 233.00 and 22.10 mW in
+release 1.0.1. While every stream is stopped, a partition draws 15.98 mW
+against 57.98 mW.
 
-The clock as the chip sees it has moved. In the first release 1.1 views
-(run r24) the mean ``clk`` insertion at the top's pin is earlier than
-release 1.0.1's:
+The clock as the chip sees it has moved. In the release 1.1 views of run
+r25 the mean ``clk`` insertion at the top's pin is earlier than release
+1.0.1's:
 
 ======  ====================  ====================
 corner  release 1.0.1         release 1.1
         rise, fall            rise, fall
 ======  ====================  ====================
-SS      404.1, 443.6 ps       390.9, 420.5 ps
-TT      311.7, 335.0 ps       295.3, 311.1 ps
-FF      257.0, 269.2 ps       240.3, 251.8 ps
+SS      404.1, 443.6 ps       388.8, 417.7 ps
+TT      311.7, 335.0 ps       292.7, 308.1 ps
+FF      257.0, 269.2 ps       237.6, 248.8 ps
 ======  ====================  ====================
 
 This misses the release's own rule of 10 ps, so release 1.1 is not yet a

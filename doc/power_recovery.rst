@@ -318,10 +318,11 @@ insertion at the top's pin against release 1.0.1's views.
 Outcome so far
 ==============
 
-The first builds of release 1.1 meet all three goals. The partition draws
-37.26 mW on the window (run r23) and signs off at its floors, and the top
-draws 168.66 mW with a spine share of 19.64 mW (run r24). The macro gates
-saved 11.54 mW, as estimated, and the new tree 3.85 mW. The receive skew
-group was not taken, because the receive flops are not late on the new tree.
-The clock insertion at the top's pin is still 13 to 24 ps early against
-release 1.0.1's views. The steps and their figures are in *Closure of release 1.1*.
+The builds of release 1.1 meet all three goals. The partition draws
+37.26 mW on the window (runs r23 and r25) and signs off at its floors, and
+the top, rebuilt with release 1.0.2's bridge mend, draws 168.63 mW with a
+spine share of 19.61 mW and signs off with +3.0 ps of flat FF hold (run
+r25). The macro gates saved 11.54 mW, as estimated, and the new tree
+3.85 mW. The receive skew group was not taken, because the receive flops
+are not late on the new tree. The clock insertion at the top's pin is still
+15 to 27 ps early against release 1.0.1's views (13 to 24 ps in run r24). The steps and their figures are in *Closure of release 1.1*.

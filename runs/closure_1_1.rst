@@ -118,3 +118,11 @@ and the 800 transmit input buffers are ``HB4xp67`` delay cells. The cause
 of the 813 spine hold buffers with more than 50 ps of slack in release 1.0.1,
 and the trunk that restores the insertion (review case P3), are the open
 steps of the top: the insertion is 13 to 24 ps early (run r24).
+
+Run r25 rebuilt both levels from the sources of release 1.0.2, whose spine
+carries the configuration bridge's mend. The partition gave r23's figures
+again. The top draws 168.63 mW with a spine share of 19.61 mW, and its flat
+FF hold is +3.0 ps (at ``tx_in_data[371]`` into R1), above the +1.6 ps
+floor that r24 missed by 0.3 ps. No setting changed, so the hold figure
+moved with the new spine's placement, not by a fix. The insertion is 15 to
+27 ps early.

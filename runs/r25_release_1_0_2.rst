@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r25: release 1.0.2, the bridge's mend and make signoff
-=====================================================
+======================================================
 
 Two faults of the configuration bridge answered OKAY for an access that was
 not made (design review cases F6 and F7). The slave left the fabric reset
@@ -118,6 +118,51 @@ placement script does not do, and it needs another run of the top. The
 miss is in ``signoff/pending``. Because ``views-check`` stopped there, the
 freeze's views were not checked in this run. Their hand-off equals run
 r18's, where they passed.
+
+Release 1.1 with the mend
+=========================
+
+Release 1.1's sources are the ECO copy's with ``lp/*.patch``, so its top
+carries the mend too. Both of its levels were rebuilt in the working tree
+with the sources and flows of 394427c. The partition's first detailed
+route was stopped to free memory, after three routes at once had exceeded
+the machine's 47 GB and the kernel had stopped the working tree's own
+partition ECO, and it ran again from its global route's database. The partition gave run r23's figures
+again (33,997 cells, 2,044 hold buffers, FF hold +5.4 ps), and both levels
+gave SIGNOFF PASS with ``--release``. The top's first run was a
+``--record`` run, which passed every check but ``record``, because nothing
+failed any more under the pending row of its missing figures::
+
+    SIGNOFF PASS ceg_stream_lp: 31 passed; not applicable: antenna, rebuilt, levels
+    FAIL  record       0 of 1 items passed
+            fail pending/*: nothing fails under the pending row pemba_ceg_lp:record: remove the row
+    SIGNOFF PASS pemba_ceg_lp: 31 passed; not applicable: antenna, rebuilt, faults
+
+======================  ======================  ======================
+figure                  release 1.1 (r24)       release 1.1 (r25)
+======================  ======================  ======================
+power on the window     168.66 mW               168.63 mW
+spine share             19.64 mW                19.61 mW
+IR drop                 1.07%                   0.92%
+setup at SS             +95.3 ps                +86.9 ps
+hold at FF              +0.4 ps                 +3.2 ps
+flat setup at SS        +52.8 ps                +51.5 ps
+flat hold at FF         +1.3 ps                 +3.0 ps
+======================  ======================  ======================
+
+The flat hold now meets its floor of +1.6 ps, at ``tx_in_data[371]`` into
+``u_tx_path.r1_data[371]``, the same kind of path as r24's. No setting
+changed, so this moved with the new spine's placement and is no fix. Scan
+shift passed on every chain of both levels, the targets passed 5 of 5, and
+the views check passed at both levels and every corner on the hand-off of
+``make handoff-lp``. The clock insertion still misses by more than r24::
+
+    SS  rise mean 404.12 -> 388.82 ps (-15.30), spread 85.36 -> 97.24 ps  fall mean 443.61 -> 417.72 ps (-25.88), spread 86.96 -> 113.54 ps  FAIL
+    TT  rise mean 311.68 -> 292.70 ps (-18.98), spread 69.92 -> 68.66 ps  fall mean 335.01 -> 308.07 ps (-26.94), spread 71.44 -> 74.40 ps  FAIL
+    FF  rise mean 256.99 -> 237.58 ps (-19.41), spread 64.51 -> 55.87 ps  fall mean 269.18 -> 248.80 ps (-20.38), spread 72.56 -> 61.16 ps  FAIL
+
+Not run for release 1.1: ``make signoff-lp`` from a clean checkout, the
+proofs, the stopped-phase power and a second hand-off.
 
 Not run here: DRC sample draws beyond sign-off's own, and an uninterrupted
 ``make signoff`` of one commit (the clone took the recorded figures of the

@@ -33,4 +33,7 @@ r21    ceg_stream_lp  clock tree       +40.4    0       +9.9 FF   0 (trial)   n.
 r22    ceg_stream_lp  sign-off (FAIL)  +32.6    0       +3.7 FF   0           0      33,650 cells, 48.5%, 37.13 mW, record only
 r23    ceg_stream_lp  sign-off (PASS)  +34.7    0       +5.4 FF   0           0      33,997 cells, 48.7%, 37.26 mW
 r24    pemba_ceg_lp   sign-off (FAIL)  +95.3    0       +0.4 FF   0           0      168.66 mW, spine 19.64 mW, record only
+r25    all four       make signoff     +44.1    0       +4.6 FF   0           0      release 1.0.2, top spine 16,799 cells (PASS)
+r25    pemba_ceg_eco  sign-off (PASS)  +92.3    0       +12.5 FF  0           0      new top, 232.97 mW, views check missed
+r25    pemba_ceg_lp   sign-off (PASS)  +86.9    0       +3.2 FF   0           0      with the mend, 168.63 mW, spine 19.61 mW
 =====  =============  ===============  =======  ======  ========  ==========  =====  ==========================

@@ -10,10 +10,10 @@ the maps into a 200-bit error image. The top level, `pemba_ceg`, places four
 partitions around a spine that XORs the images into the line and holds the
 AHB-Lite register slave. The design is in ASAP7.
 
-Release 1.0.1 is the design at the RTL freeze with the PAM4 value mode added
-as an ECO in all four partitions: with `CTRL` bit 2 set, an errored symbol
+Release 1.0.2 is the design at the RTL freeze with the PAM4 value mode added
+as an ECO in all four partitions (with `CTRL` bit 2 set, an errored symbol
 flips exactly one bit in each Gray-coded two-bit PAM4 symbol that it
-disturbs.
+disturbs) and the configuration bridge mended in the spine.
 
 ![pemba_ceg routed, with the four partitions around the spine (run r25)](runs/images/pemba_ceg_eco_r25.png)
 
@@ -78,34 +78,36 @@ insertion. Its plan is in *Power recovery for release 1.1*
 changes are two patches in `lp/`, proved equal to the released units at
 their ports by `make prove-lp`: a clock gate in front of each macro clock
 pin, opened by the port's enable, and a gate that stops the placement ring's
-stage registers while a stream is stopped and the ring is empty. The figures
-of release 1.1 below come from runs r23 and r24, built with the sources and
-flows of commit 0f7799d.
+stage registers while a stream is stopped and the ring is empty. Its
+sources are release 1.0.2's, so its top carries the bridge's mend, and run
+r25 rebuilt both of its levels with the sources and flows of commit
+394427c. The partition gave run r23's figures again.
 
-* The partition `ceg_stream_lp` gives SIGNOFF PASS under the locked release
-  1.1 limits (run r23): 37.26 mW on the window against the goal of
-  47.45 mW, 15.98 mW while every stream is stopped (57.98 mW in release
-  1.0.1), IR drop 0.99%, +34.7 ps of setup at SS and +5.4 ps of hold at FF
-  alone against the floors of +20 and +4.6 ps, utilization 48.7%.
-* The top `pemba_ceg_lp` (run r24, on r23's partition) passes every
-  sign-off check but `record`, since no `--record` run has been made for
-  it: 168.66 mW on the window against the goal of 209.70 mW, and a spine
-  share of 19.64 mW against 19.89 mW. IR drop is 1.07%.
+* The partition `ceg_stream_lp` gives SIGNOFF PASS with `--release` under
+  the locked release 1.1 limits (runs r23 and r25): 37.26 mW on the window
+  against the goal of 47.45 mW, 15.98 mW while every stream is stopped
+  (57.98 mW in release 1.0.1), IR drop 0.99%, +34.7 ps of setup at SS and
+  +5.4 ps of hold at FF alone against the floors of +20 and +4.6 ps,
+  utilization 48.7%.
+* The top `pemba_ceg_lp` gives SIGNOFF PASS with `--release` (run r25):
+  168.63 mW on the window against the goal of 209.70 mW, a spine share of
+  19.61 mW against 19.89 mW, IR drop 0.92%, setup +86.9 ps and hold +3.2 ps.
+  Flat timing with the floors passes in all four placed contexts: setup
+  +51.5 ps at SS and FF hold +3.0 ps, at `tx_in_data[371]` into the spine's
+  first transmit register, against +20 and +1.6 ps.
 * The clock insertion at the top's pin misses the drop-in rule: in the
-  release 1.1 views its mean is 13 to 24 ps earlier than release 1.0.1's at
-  SS, TT and FF, and its spread at SS is 12 ps wider (`make
-  insertion-check`, run r24), because the top's trunk does not yet add the
-  delay that the smaller partition tree gave up.
+  release 1.1 views its mean is 15 to 27 ps earlier than release 1.0.1's at
+  SS, TT and FF, and its spread is wider at SS (`make insertion-check`, run
+  r25), because the top's trunk does not yet add the delay that the smaller
+  partition tree gave up.
 
 Release 1.1 is not released. Its open items are:
 
 | item | state |
 |---|---|
-| clock insertion at the top's pin (review case P3) | missed by 13 to 24 ps, spread 12 ps wider at SS (r24); listed in `signoff/pending` |
-| top's recorded figures and SIGNOFF PASS with `--release` | `record` fails until a `--record` run of the top; listed in `signoff/pending` |
-| flat timing with the floors in all four placed contexts | setup +52.8 ps, FF hold +1.3 ps at `tx_in_data` into the spine's first transmit register, 0.3 ps under the floor (r24); listed in `signoff/pending` |
-| release run from a clean checkout (`make signoff-lp`) | not run |
-| views' check and a second hand-off of release 1.1 | views written once (r24), not checked |
+| clock insertion at the top's pin (review case P3) | missed by 15 to 27 ps, spread 12 ps (rise) and 27 ps (fall) wider at SS (r25); listed in `signoff/pending` |
+| release run from a clean checkout (`make signoff-lp`) | not run; r25 built both levels in the working tree |
+| views' check and a second hand-off of release 1.1 | views written and checked at both levels and every corner (r25, pass); no second hand-off |
 | mutants 22 and 108, in the new logic | survive: behind its gate the FIFO's own write enable decides nothing, and the ring gate's loaded term only adds clock edges, so no port changes and the locked testbench can't see either |
 | receive skew group (fix 3) | not taken: on the new tree the receive flops are not late, and clocking them earlier doubled the register spread (r21) |
 | flavours and sizing (fix 4) | not done; the goals are met without them |
@@ -128,25 +130,25 @@ release 1.0. It changes the hand-off, the notes and the tests:
   the partition. The cycle-exact sweeps of the `pam4` run and `make
   prove-eco`, which came after d8ca2dc (run r16), are part of 1.0.1 too.
 
-| target | required | freeze | release 1.0.2 (partition r12, top r25) | release 1.1 (r23, r24) | state |
+| target | required | freeze | release 1.0.2 (partition r12, top r25) | release 1.1 (r23, r25) | state |
 |---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps (+56.9 register to register), top +88.7 ps, flat +56.9 ps | partition +44.1 ps (+55.4), top +92.3 ps, flat +55.4 ps | partition +34.7 ps, top +95.3 ps, flat +52.8 ps | met |
-| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | partition +6.4 ps, top +12.5 ps, flat +3.6 ps (all at FF) | partition +5.4 ps (floor +4.6), top +0.4 ps, flat +1.3 ps (floor +1.6) | met |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps (+56.9 register to register), top +88.7 ps, flat +56.9 ps | partition +44.1 ps (+55.4), top +92.3 ps, flat +55.4 ps | partition +34.7 ps, top +86.9 ps, flat +51.5 ps (floor +20) | met |
+| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | partition +6.4 ps, top +12.5 ps, flat +3.6 ps (all at FF) | partition +5.4 ps (floor +4.6), top +3.2 ps, flat +3.0 ps (floor +1.6) | met |
 | cycles per worst-case codeword | <= 21.4 | 20.02 | 20.02 | 20.02 | met |
 | die area, the outline at the freeze | <= 13,364.2 and 69,836.6 um2 | 13,364.1 and 69,836.6 um2 | the same | the same, kept by the frozen check | met |
 | partition utilization | 50% | 49.9% | 50.3% | 48.7% | met (48 to 52%) |
 | channels between partitions | <= 10 um | 4.32 um | 4.32 um | unchanged (the same floorplan) | met |
 | SLVT share of cells | <= 25% | partition 6.8%, top 0% | partition 6.7%, top 0% | partition 8.5%, top not measured | met |
 | receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | the same | not checked | met |
-| static IR drop on the injection window | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.05% (r19) | partition 1.44% (r19), top 1.07% | partition 0.99%, top 1.07% | met |
-| power at TT on the injection window | reported | partition 52.55 mW, all 232.29 mW (r19) | partition 52.73 mW (r19), all 232.97 mW, spine 22.07 mW | partition 37.26 mW (goal 47.45), all 168.66 mW (goal 209.70), spine 19.64 mW (goal 19.89) | measured |
+| static IR drop on the injection window | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.05% (r19) | partition 1.44% (r19), top 1.07% | partition 0.99%, top 0.92% | met |
+| power at TT on the injection window | reported | partition 52.55 mW, all 232.29 mW (r19) | partition 52.73 mW (r19), all 232.97 mW, spine 22.07 mW | partition 37.26 mW (goal 47.45), all 168.63 mW (goal 209.70), spine 19.61 mW (goal 19.89) | measured |
 | instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | not an ECO | met |
 | outline, pins, pin order, macro placement kept by the ECO | unchanged | | partition: 0 changes, the abstract equal; top: ports, pins, pin order and outline equal the freeze's (frozen check) | ports, pins, pin order and outline equal release 1.0.1's at both levels (frozen check) | met |
-| scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition and 106 on the `hclk` chain (107) | not run | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15, r18) | partition 28/30 and 19/20, top 27/30 and 17/20 (r25), 5 of 5 PAM4 faults | partition 29/30 and 18/20, top 28/30 and 17/20, 5 of 5 PAM4 faults | met |
-| RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5% | met |
+| scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition and 106 on the `hclk` chain (107) | 4 partition chains, 20 top chains | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15, r18) | partition 28/30 and 19/20, top 27/30 and 17/20 (r25), 5 of 5 PAM4 faults | partition 29/30 and 18/20, top 28/30 and 17/20, 5 of 5 PAM4 faults (r23, r25) | met |
+| RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | met |
 | DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | pass at both levels | pass at both levels | met |
-| cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791 and 10,467; routed 35,547, 16,799 and 158,987 | synthesis 31,792; routed 33,997 | above the estimate |
+| cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791 and 10,467; routed 35,547, 16,799 and 158,987 | synthesis 31,792 and 10,467; routed 33,997, 16,069 and 152,057 | above the estimate |
 
 The partition is above the estimate because it holds 7,507 flops against
 the plan's 5,700: the placement ring keeps a 544-bit map in each of its four
@@ -156,17 +158,18 @@ routing (*Floorplan and clocking*, section *Partition outline*). The spine
 grows from synthesis to routing by its trees, hold buffers and repair.
 
 The thinnest margins are FF hold inside the partition (+6.4 ps alone,
-+3.3 ps flat) and the partition's IR drop of 1.44% against 1.5%, which the
-macros' own pins set. The SRAM macros have a typical-only Liberty view, so
++3.6 ps flat, run r25) and the partition's IR drop of 1.44% against 1.5%,
+which the macros' own pins set. The SRAM macros have a typical-only Liberty view, so
 timing, power and IR drop through them are estimates. The DRC deck reads a
 sample of windows (36 of 150 in the partition, 144 of 720 at the top). Two
-more draws in the ECO partition (`--seed 2` and `3`) and one at the ECO top
-(`--seed 2`) also passed, which still leaves windows unread.
+more draws in the ECO partition (`--seed 2` and `3`) and one at release
+1.0.1's top (`--seed 2`) also passed, which still leaves windows unread, and
+release 1.0.2's top had sign-off's own draw only.
 The Liberty views are nominal, as OpenSTA's `write_timing_model` writes
 them: their setup and hold constraints leave out the 5% on-chip variation
-inside the block (up to 35 ps at the top's ports at SS), and each output
-has one clock-to-output arc, from its latest path (up to 18.6 ps later than
-the earliest at SS). The integration notes give both per port group, for the
+inside the block (up to 35 ps at the top's ports at SS in release 1.0.1's
+views), and each output has one clock-to-output arc, from its latest path
+(up to 18.6 ps later than the earliest at SS). The integration notes give both per port group, for the
 chip to allow for. The `cfg_valid` timing of the PAM4 mode is checked on the
 RTL only, by `make pam4-ports`, because sign-off's bench may not reach into
 the design.
