@@ -131,8 +131,9 @@ Scan
 Flops map to DFFHQN and are swapped to SDFH by an odb pass after the
 floorplan, then stitched by location after global placement. Each partition
 has four ``clk`` chains. The spine has three ``clk`` chains of 1,462 flops and
-one ``hclk`` chain of 107. No chain mixes clocks, and none ends on a
-synchronizer's first stage.
+one ``hclk`` chain of 106 in the release (107 at the freeze, whose fabric
+reset had a two-flop synchronizer). No chain mixes clocks, and none ends on
+a synchronizer's first stage or on the slave's register of ``hresetn``.
 
 Power
 =====

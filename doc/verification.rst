@@ -54,8 +54,10 @@ core_reset      ``rst_n`` alone at its minimum length in mid-traffic and in each
                 cycle of a register transfer, an access in the first cycle after
                 it, reset values.
 fabric_reset    ``hresetn`` alone at its minimum length in each cycle of a
-                register transfer, each followed by a write and a read back in
-                the first cycle after it, with the streams still injecting.
+                register transfer, each followed by a write and a read back
+                whose address phase is sampled at the third ``hclk`` edge after
+                ``hresetn`` rises, with the streams still injecting. The
+                bridge's cases below take the second edge.
 both_resets     Both resets together at their minimum length from a running,
                 randomly configured state, then every register at its reset value
                 with the generator disabled, then a normal start.
