@@ -38,7 +38,7 @@ the clone was fast-forwarded to commit 4d18019, which changes only
 tree (SIGNOFF PASS, 30 passed, ``record`` not compared). The clone's own
 ``--release`` run of the top then compared its figures with that row.
 
-The clone did not lie beside ``../shared``, so its ``lock`` check had
+The clone's folder had no locked files beside it, so its ``lock`` check had
 nothing to compare and was not applicable in all four runs. The working
 tree's runs of ``ceg_stream_eco`` and of the top, and ``signoff lock``,
 passed it.

@@ -38,8 +38,8 @@ commit 4d18019. `make signoff` on a clean clone of 394427c (run r25,
 specification's limits, which carry the outlines at the freeze, and with
 the release's `[frozen]` tables. The clone took the top's recorded figures
 from commit 4d18019 during the run, so it was not one uninterrupted run of
-one commit, and its lock check had no `../shared` to compare with (the
-working tree's runs and `signoff lock` passed it). The project's own checks
+one commit, and its lock check found no locked files beside the clone to
+compare with (the working tree's runs and `signoff lock` passed it). The project's own checks
 passed on both: flat timing in all four placed contexts, scan shift through
 every chain, the targets below, the four-state check, the `cfg_valid`
 timing and the bridge's tests on the ECO RTL, the ECO's count of touched
