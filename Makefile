@@ -171,9 +171,11 @@ handoff-again:
 	@echo "handoff-again: PASS, the checksums of both hand-offs are equal"
 
 # both levels' views against the timing of the same context, at every corner
+# The freeze's top reaches its transmit outputs through long wires from the R4 flops' output
+# buffers, which a view can carry only as the pins' capacitance, so that group gets 4 ps there.
 views-check:
 	scripts/views.sh check $(HANDOFF)/release build/checks/views/release
-	scripts/views.sh check $(HANDOFF)/freeze build/checks/views/freeze
+	scripts/views.sh check $(HANDOFF)/freeze build/checks/views/freeze tx_out=4
 
 # Every level from a clean checkout to GDS, the freeze and then the release, sign-off of all four
 # configurations and the own checks. The partition's stages from the tree on rerun whatever their

@@ -51,13 +51,15 @@ ceg_stream_eco: ceg_stream_eco-synth
 # and its constraints time hresetn as an AHB-Lite input. The floorplan, pins and partition places
 # come from the same scripts as the freeze's, which the sign-off's frozen check holds them to.
 # The slave's one register on hresetn samples a fall that may come at any time, so no scan chain may
-# end on it, like a synchronizer's first stage.
+# end on it, like a synchronizer's first stage. Its port buffers stand at their pins, where the
+# hand-off views can time them.
 ECO_TOP_BUILD ?= build/pemba_ceg_eco
 ECO_TOP_SYNCHRONIZERS = u_ahb_slave.fabric_rst_n*
 ECO_TOP_SDC = flow/pemba_ceg_eco/pemba_ceg.sdc
+ECO_TOP_PORT_BUFFERS = flow/pemba_ceg_eco/port_buffers.tcl
 ECO_TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/pemba_ceg_eco.json)
 ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO_TOP_BUILD) TOP_RTL='$(ECO_TOP_RTL)' TOP_SDC=$(ECO_TOP_SDC) \
-	SCAN_SYNCHRONIZERS='$(ECO_TOP_SYNCHRONIZERS)' \
+	SCAN_SYNCHRONIZERS='$(ECO_TOP_SYNCHRONIZERS)' TOP_PORT_BUFFERS=$(ECO_TOP_PORT_BUFFERS) \
 	STREAM_VIEWS=$(ECO_STREAM_BUILD)/views STREAM_FINAL=$(ECO_STREAM_RESULTS) STREAM_GDS=$(ECO_STREAM_RESULTS)/6_final.gds
 
 .PHONY: pemba_ceg_eco-synth pemba_ceg_eco-final pemba_ceg_eco-early pemba_ceg_eco

@@ -107,8 +107,10 @@ signoff-lp-levels:
 	$(SIGNOFF_RUN) signoff/ceg_stream_lp.toml --out $(LP_SIGNOFF_STREAM)
 	$(SIGNOFF_RUN) signoff/pemba_ceg_lp.toml --out $(LP_SIGNOFF_TOP)
 
+# The top's transmit outputs are reached through long wires from the R4 flops' output buffers, as
+# at the freeze, so that group of its views gets 4 ps.
 signoff-lp-checks: signoff-lp-flat insertion-check prove-lp prove-lp-faults power-phases
-	scripts/views.sh check $(HANDOFF)/lp build/checks/views/lp
+	scripts/views.sh check $(HANDOFF)/lp build/checks/views/lp tx_out=4
 	$(PYTHON) scripts/check_floors.py $(LP_SIGNOFF_STREAM)/report.json
 
 # scan shift, flat timing with the floors, and the targets, on the release 1.1 databases

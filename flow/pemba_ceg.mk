@@ -3,7 +3,7 @@
 #   make pemba_ceg-route pemba_ceg-final pemba_ceg-signoff
 #   make pemba_ceg-report pemba_ceg-image pemba_ceg-early pemba_ceg-trial-views
 # TOP_RTL replaces the design description's file list, TOP_SDC the constraints, and TOP_BUILD moves
-# a bring-up run.
+# a bring-up run. TOP_PORT_BUFFERS names a placement script that puts the port buffers at their pins.
 # STREAM_VIEWS=build/pemba_ceg/views runs the top on the trial views of the placed partition.
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -44,6 +44,7 @@ top_openroad = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	BUILD_DIR=$(abspath $(TOP_BUILD)) \
 	TOP_FLOW_DIR=$(CURDIR)/$(TOP_FLOW) \
 	TOP_SDC=$(abspath $(TOP_SDC)) \
+	$(if $(TOP_PORT_BUFFERS),TOP_PORT_BUFFERS=$(abspath $(TOP_PORT_BUFFERS))) \
 	COMMON_FLOW_DIR=$(CURDIR)/flow/common \
 	openroad -exit -no_init -threads $(2)
 TOP_OPENROAD = $(call top_openroad,$(STREAM_VIEWS),$(TOP_CORES))
@@ -104,7 +105,7 @@ $(TOP_BUILD)/2_3_pins.odb: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/pins.tcl
 
 # placement
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pins.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
-		flow/common/scan_util.tcl
+		flow/common/scan_util.tcl $(TOP_PORT_BUFFERS)
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_LOGS)/3_place.log 2>&1
 
 # clock trees, partition taps and repair at SS and FF

@@ -2,7 +2,9 @@
 # Liberty views of the top from the flat context of a hand-off folder, and the check of both
 # levels' views against the timing of the same context.
 #   views.sh write HANDOFF WORK    writes HANDOFF/pemba_ceg/pemba_ceg_{ss,tt,ff}.lib
-#   views.sh check HANDOFF WORK    compares both levels' views with their timing at every corner
+#   views.sh check HANDOFF WORK [GROUP=PS ...]
+#                                  compares both levels' views with their timing at every corner,
+#                                  with other bounds for some of the top's port groups
 # HANDOFF holds ceg_stream/ and pemba_ceg/, each with its netlist and SPEF. The top is flat, with
 # the partition's netlist and SPEF under u_stream0 to u_stream3, and the partition alone.
 set -u
@@ -16,10 +18,15 @@ result() {
     exit "$2"
 }
 
-[ $# -eq 3 ] || result "FAIL, usage: views.sh write|check HANDOFF WORK" 2
+[ $# -ge 3 ] || result "FAIL, usage: views.sh write|check HANDOFF WORK [GROUP=PS ...]" 2
 action=$1
 handoff=$(realpath -m "$2")
 work=$(realpath -m "$3")
+shift 3
+top_bounds=""
+for bound in "$@"; do
+    top_bounds="$top_bounds --group-bound $bound"
+done
 [ "$action" = write ] || [ "$action" = check ] || result "FAIL, unknown action $action" 2
 command -v sta > /dev/null || result "FAIL, sta not found" 2
 for file in pemba_ceg/pemba_ceg.v pemba_ceg/pemba_ceg.spef ceg_stream/ceg_stream.v ceg_stream/ceg_stream.spef; do
@@ -80,10 +87,8 @@ for level in ceg_stream pemba_ceg; do
             failed=$((failed + 1))
             continue
         fi
-        # The transmit outputs are reached through long wires from the R4 flops' output buffers,
-        # which the view can carry only as the pins' capacitance (see the integration notes).
         bounds=""
-        [ "$level" = pemba_ceg ] && bounds="--group-bound tx_out=4"
+        [ "$level" = pemba_ceg ] && bounds=$top_bounds
         python3 "$root/scripts/check_views.py" --level $level --corner $corner $bounds \
             --view "$handoff/$level/${level}_${corner,,}.lib" --figures "$work/$name.txt" \
             || failed=$((failed + 1))

@@ -4,6 +4,12 @@ source $::env(TOP_FLOW_DIR)/load.tcl
 load_stage 5_route
 
 # filler cells
+# Placement blockages only kept legalization out of some rows. Every row is filled, or its wells
+# would reach no tap.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Plain fillers only: decap cells added after routing can break spacing to the wires.
 set fillers {}
 foreach flavour $flavours {

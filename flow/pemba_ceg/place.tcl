@@ -193,6 +193,12 @@ set members [region fabric_side [list $x0 [expr {$y1 - $height}] [expr {$x0 + $w
 puts [format "place.tcl: fabric_side holds %d cells from %.2f to %.2f um" $members \
     [expr {($y1 - $height) / double($dbu)}] [expr {$y1 / double($dbu)}]]
 
+# The release's top places its port buffers at their pins.
+if {[info exists ::env(TOP_PORT_BUFFERS)]} {
+    source $::env(TOP_PORT_BUFFERS)
+    port_buffers::place
+}
+
 # global placement
 # The spine is pin-bound, and its cells fill about a fifth of it. With the stock density step the
 # placer diverges once the bands have spread, so it takes smaller steps.
@@ -209,12 +215,18 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+if {[info exists ::env(TOP_PORT_BUFFERS)]} {
+    port_buffers::guard
+}
 
 # repair and legalization
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+if {[info exists ::env(TOP_PORT_BUFFERS)]} {
+    port_buffers::hold
+}
 
 # Over the partitions only the receive port buffers may stand.
 set spine_cells 0
