@@ -89,6 +89,19 @@ edge, R2 level with the north row's image pins, R3 level with the south
 row's, and R4 at the south edge. The AHB-Lite slave and the bridge sit just
 south of R1.
 
+A hand-off view carries the wire between a port and its buffer only as the
+pin's capacitance, so in the release's top every port buffer stands in the
+rows at its pin (``flow/pemba_ceg_eco/port_buffers.tcl``). The buffers are
+placed before global placement, in the order of their pins, with one free
+site after each, and stay fixed; their port nets are dont_touch, so no
+repair puts a cell in front of them. The gates next to a buffer join its
+band in its place. The spine's edge rows are then nearly full, so placement
+blockages beside the spine, reaching 10 um under the partitions, keep the
+bands' flops and hold buffers out of the receive rows until the fill. The
+farthest buffer stands 3.7 um from its pin (run r26). The clock pins have no
+port buffer, since their trees start there. The freeze's placement leaves
+the port buffers free, and there they stand up to 78 um from their pins.
+
 Port budgets
 ============
 

@@ -11,8 +11,8 @@ whole block.
 These notes describe release 1.0.2, which carries the PAM4 value mode ECO
 in all four partitions and the configuration bridge's mend in the spine.
 The partition's figures come from the ECO's sign-off run r12, which run r25
-gave again figure for figure, and the top's from run r25, the release's new
-top. Each table names its run, and a table that was not measured again on
+gave again figure for figure, and the top's from run r26, the release's new
+top with its port buffers at their pins. Each table names its run, and a table that was not measured again on
 the new top says so. The release keeps the outline, the pins and the
 macros, so most figures equal those of the freeze (runs r6 and r8), and the
 freeze's figure is given beside the release's only where the two differ.
@@ -97,21 +97,21 @@ earliest and the latest nominal arrival, from the clock pin, at every
 register and macro clock pin of the block, in the spine and inside the four
 partitions. At TT the earliest ``clk`` sink is a spine register and the
 latest is a partition's histogram macro. The figures are for a rising edge
-at the pin, from the release views of run r25.
+at the pin, from the release views of run r26.
 
 =======  ==========  ========  =================  =================  =================
 clock    pin         period    SS                 TT                 FF
 =======  ==========  ========  =================  =================  =================
-clk      south, M7   941 ps    364.1 to 441.4 ps  276.7 to 342.0 ps  225.8 to 285.2 ps
-hclk     north, M7   2.5 ns    55.1 to 61.5 ps    41.3 to 46.7 ps    33.5 to 38.2 ps
+clk      south, M7   941 ps    365.2 to 442.1 ps  276.4 to 342.9 ps  225.4 to 286.0 ps
+hclk     north, M7   2.5 ns    54.3 to 59.4 ps    40.8 to 44.9 ps    33.0 to 36.6 ps
 =======  ==========  ========  =================  =================  =================
 
-For a falling edge the ``clk`` figures are 403.4 to 481.5 ps at SS, 299.5
-to 365.8 ps at TT and 234.1 to 300.9 ps at FF. Release 1.0.1's views gave
+For a falling edge the ``clk`` figures are 407.2 to 482.6 ps at SS, 299.3
+to 366.7 ps at TT and 233.6 to 301.9 ps at FF. Release 1.0.1's views gave
 361.4 to 446.8, 276.7 to 346.6 and 224.7 to 289.2 ps for a rising edge (run
-r17). The mean ``clk`` insertion of release 1.0.2 lies 1.1 to 2.4 ps before
-release 1.0.1's at every corner and edge, and its spread is 4.6 to 8.9 ps
-narrower (``scripts/check_insertion.py`` against
+r17). The mean ``clk`` insertion of release 1.0.2 lies within 2.1 ps of
+release 1.0.1's at every corner and edge (2.1 ps earlier to 1.3 ps later),
+and its spread is 3.5 to 11.6 ps narrower (``scripts/check_insertion.py`` against
 ``scripts/insertion_release.txt``).
 
 Inside the partition, the views of ``ceg_stream`` give 237.9 to 304.4 ps at
@@ -248,18 +248,18 @@ its ``injection_from_ns`` and ``injection_to_ns`` figures: 3,485 cycles in
 which all four streams inject worst-case codewords (16 bursts of 32
 symbols) on the line. Each partition counts at its own run's power in the
 top's figure. The partition's figures are those of run r19, and the top's
-those of run r25.
+those of run r26.
 
 ==============  ======  ==============  ==============================
 level           limit   power           IR drop
 ==============  ======  ==============  ==============================
 ``ceg_stream``  1.5%    52.73 mW        1.44% (VSS, 10.1 mV)
-``pemba_ceg``   1.5%    232.97 mW       1.07% (VDD, 7.50 mV)
+``pemba_ceg``   1.5%    232.53 mW       1.19% (VDD, 8.31 mV)
 ==============  ======  ==============  ==============================
 
-The partition's worst drop is at the histogram macro, the top's at a clock
-buffer of the spine. The spine draws 22.07 mW of the top's figure (22.10 mW
-in release 1.0.1). At the freeze the partition drew 52.55 mW and the block
+The partition's worst drop is at the histogram macro, the top's among the
+hold buffers of the first transmit register, near the north edge. The spine
+draws 21.63 mW of the top's figure (22.10 mW in release 1.0.1). At the freeze the partition drew 52.55 mW and the block
 232.29 mW. Until release 1.0.1 the figures averaged the whole run instead,
 54.83 mW and 240.23 mW with the top's drop at 1.01%. That run is mostly configuration with the
 streams stopped, in which a partition draws about 58 mW, more than while it
@@ -283,7 +283,7 @@ chains     through                       clock   flops
 =========  ============================  ======  ===========================
 
 The chain lengths are those that the scan shift check traced on the
-layouts of runs r12 and r25. Chain 19 had 107 flops before the bridge's
+layouts of runs r12 and r26. Chain 19 had 107 flops before the bridge's
 mend replaced the fabric reset's two-flop synchronizer by one register. The ECO added nine flops to the third chain of
 each partition, which has 1,877 at the freeze like the others. SDFH has only a QN output, so every stage holds the inverse of
 the one before it, and patterns must follow the netlist's chains. The
@@ -384,16 +384,16 @@ apply its own. It derates the clock-to-output arcs like any cell delay, but
 not the setup and hold constraints, which hold the data and clock paths
 inside the block. Timed with the block's 5% of on-chip variation, the worst
 constraint of each group is larger than the view's by the figures below
-(release 1.0.1's views, run r17, not measured again on release 1.0.2's),
-and the chip should allow for them at these ports.
+(release 1.0.2's views, run r26), and the chip should allow for them at
+these ports.
 
 =============  =================  =================  =================
 top ports      SS setup, hold     TT setup, hold     FF setup, hold
 =============  =================  =================  =================
-``tx_in_*``    34.7, 25.2 ps      24.7, 18.5 ps      19.1, 14.8 ps
-``rx_in_*``    33.2, 26.6 ps      24.2, 20.5 ps      19.3, 16.9 ps
-``ahb_*``      13.3, 5.8 ps       9.2, 4.2 ps        6.9, 3.2 ps
-``scan_*``     10.3, 28.9 ps      7.5, 21.8 ps       6.0, 17.9 ps
+``tx_in_*``    34.8, 25.0 ps      24.8, 18.7 ps      19.3, 15.0 ps
+``rx_in_*``    32.1, 27.0 ps      23.5, 20.3 ps      18.6, 17.2 ps
+``ahb_*``      15.8, 6.0 ps       10.8, 4.2 ps       8.0, 3.2 ps
+``scan_*``     10.6, 30.0 ps      7.7, 22.4 ps       6.2, 19.2 ps
 =============  =================  =================  =================
 
 The same holds for the partition's views inside the top's own hierarchical
@@ -403,17 +403,17 @@ judge of the top.
 A view also gives each output a single clock-to-output arc, from its latest
 path, which the chip's timer takes for the earliest arrival too. The
 earliest nominal arrival of each group is earlier than the view's arc by the
-figures below (release 1.0.1's views, run r17, not measured again on release
-1.0.2's), before any variation, and the chip should allow for them in hold
-checks at its own registers behind these pins.
+figures below (release 1.0.2's views, run r26), before any variation, and
+the chip should allow for them in hold checks at its own registers behind
+these pins.
 
 ==============  ========  ========  ========
 top ports       SS        TT        FF
 ==============  ========  ========  ========
-``tx_out_*``    17.5 ps   11.8 ps   8.6 ps
-``rx_out_*``    18.6 ps   13.2 ps   9.9 ps
-``ahb_*``       9.2 ps    5.6 ps    3.8 ps
-``scan_out``    15.9 ps   9.9 ps    7.1 ps
+``tx_out_*``    18.5 ps   12.7 ps   9.6 ps
+``rx_out_*``    18.5 ps   13.3 ps   10.0 ps
+``ahb_*``       9.7 ps    6.1 ps    4.2 ps
+``scan_out``    10.3 ps   7.0 ps    5.1 ps
 ==============  ========  ========  ========
 
 ``make views-check`` compares each view with the timing of the context that
@@ -426,12 +426,14 @@ The timing is
 nominal too, with a delay of 0 at every port on its own clock and 4 fF on
 every output. An output's tables in a view run over the whole net's
 capacitance, so they are read at 4 fF plus the pin's own capacitance, which
-stands for the wire inside the block. The bound is 2 ps, except 4 ps on the
-top's ``tx_out`` delays: these pins are reached from the R4 flops' output
-buffers through wires of up to 17 fF, whose resistance a view cannot carry,
-and the views read 1.7 to 2.9 ps early there. In run r17 both levels' views
-agreed within these bounds at SS, TT and FF, at the freeze and at the
-release, and the insertion agreed within 0.01 ps. The top's views of
+stands for the wire inside the block. A view can't carry that wire's
+resistance, so the release's top has every port buffer at its pin
+(*Floorplan and clocking*, section *Top level*), and its views agree with
+their context within 0.23 ps on every port group and within 0.01 ps on the
+insertion at SS, TT and FF (run r26). The bound is 2 ps. The freeze's top
+reaches its ``tx_out`` pins from the R4 flops' output buffers through wires
+of up to 17 fF, and its views read 1.7 to 2.9 ps early there (run r17), so
+that group gets 4 ps at the freeze. The top's views of
 release 1.0, written on the partitions' views, failed the same check. Their
 ``clock_tree_path`` arcs were 77.6 to 122.7 ps against 224.7 to 487.1 ps
 over the three corners, and their receive and scan arcs were 12 to 28 ps

@@ -69,19 +69,19 @@ pemba_ceg_eco,bench_codeword_cycles,20.02
 pemba_ceg_eco,bench_injection_cycles,3485
 pemba_ceg_eco,bench_injection_from_ns,26624.7
 pemba_ceg_eco,bench_injection_to_ns,29904
-pemba_ceg_eco,cell_area_um2,2686.45
+pemba_ceg_eco,cell_area_um2,2792.96
 pemba_ceg_eco,core_area_um2,69646.8
 pemba_ceg_eco,die_area_um2,69836.6
 pemba_ceg_eco,excepted_endpoints,348
 pemba_ceg_eco,exceptions,8
-pemba_ceg_eco,hold_slack_ns,0.012539
+pemba_ceg_eco,hold_slack_ns,0.011968
 pemba_ceg_eco,max_delays_ns,0.941
 pemba_ceg_eco,period_ns,0.941
-pemba_ceg_eco,power_mw,232.968
-pemba_ceg_eco,setup_slack_ns,0.092292
+pemba_ceg_eco,power_mw,232.53
+pemba_ceg_eco,setup_slack_ns,0.096577
 pemba_ceg_eco,synth_cells,10467
 pemba_ceg_eco,timed_endpoints,24878
-pemba_ceg_eco,wire_length_um,316631
+pemba_ceg_eco,wire_length_um,279433
 pemba_ceg_lp,bench_codeword_cycles,20.02
 pemba_ceg_lp,bench_injection_cycles,3485
 pemba_ceg_lp,bench_injection_from_ns,26624.7

@@ -15,7 +15,7 @@ as an ECO in all four partitions (with `CTRL` bit 2 set, an errored symbol
 flips exactly one bit in each Gray-coded two-bit PAM4 symbol that it
 disturbs) and the configuration bridge mended in the spine.
 
-![pemba_ceg routed, with the four partitions around the spine (run r25)](runs/images/pemba_ceg_eco_r25.png)
+![pemba_ceg routed, with the four partitions around the spine (run r26)](runs/images/pemba_ceg_eco_r26.png)
 
 ## Status
 
@@ -31,23 +31,18 @@ ports, pins, pin order and outline. For the chip the only change at the
 pins is that `hresetn` must rise within the AHB-Lite input budget after an
 `hclk` edge (*Integration notes*, section *Resets*).
 
-Release 1.0.2 is commit 394427c, and its recorded figures are those of
-commit 4d18019. `make signoff` on a clean clone of 394427c (run r25,
-3 h 42 min) rebuilt every level to GDS, freeze and release, and gave SIGNOFF PASS with `--release` for `ceg_stream`,
-`pemba_ceg`, `ceg_stream_eco` and `pemba_ceg_eco`, under the
-specification's limits, which carry the outlines at the freeze, and with
-the release's `[frozen]` tables. The clone took the top's recorded figures
-from commit 4d18019 during the run, so it was not one uninterrupted run of
-one commit, and its lock check found no locked files beside the clone to
-compare with (the working tree's runs and `signoff lock` passed it). The project's own checks
-passed on both: flat timing in all four placed contexts, scan shift through
-every chain, the targets below, the four-state check, the `cfg_valid`
-timing and the bridge's tests on the ECO RTL, the ECO's count of touched
-instances and a second hand-off with equal checksums. One own check missed:
-in the release's top view at FF the latest AHB-Lite output reads 2.22 ps
-before its context, against the views check's bound of 2 ps, because its
-port buffer drives 10.8 fF of wire to the pin (run r25). Release 1.0.2 is
-therefore not fully signed off. The figures below name their runs.
+Release 1.0.2's top was built again with every port buffer at its pin
+(run r26), because a hand-off view can't carry the wire between a port and a
+buffer that stands away from it: in run r25 the latest AHB-Lite output of
+the release's view at FF read 2.22 ps before its context, against the views
+check's bound of 2 ps. With the flow of commit e71dd50 the farthest port
+buffer stands 3.7 um from its pin, every view of both levels agrees with its
+context within the bound at SS, TT and FF, and the top gives SIGNOFF PASS
+(run r26, in the working tree). Its own checks passed there too: flat
+timing in all four placed contexts, scan shift through every chain and the
+targets. A `make signoff` of one clean checkout with these figures has not
+yet run, so release 1.0.2 is not signed off yet. The figures below name
+their runs.
 
 The RTL was frozen at commit 49835fc, and the freeze (`ceg_stream`,
 `pemba_ceg`) keeps its RTL and databases: on this machine its hand-off
@@ -58,16 +53,16 @@ stand. Release 1.0.1 is commit 1329a15, at which `make pemba_ceg_eco` ran
 routed layout on the ECO partition's abstract. That script is kept in the
 tree but is no longer built.
 
-The pending list (`signoff/pending`) holds the views check above and
-release 1.1's open rows (see below).
+The pending list (`signoff/pending`) holds release 1.1's open row (see
+below).
 
 Since release 1.0.1, power and the static IR drop are judged on injection
 traffic. The `workload` run prints the window in which all four streams
 inject on the line (3,485 cycles), and every sign-off configuration measures
 power and IR drop there. On that window release 1.0.1 drew 52.73 mW a
 partition and 233.00 mW for the block, with IR drops of 1.44% and 1.05%
-(run r19), and release 1.0.2's top draws 232.97 mW with a drop of 1.07%
-(run r25). Before r19 the figures averaged the whole run (54.83 and
+(run r19), and release 1.0.2's top draws 232.53 mW with a drop of 1.19%
+(run r26). Before r19 the figures averaged the whole run (54.83 and
 240.23 mW, 1.44% and 1.01%), which is mostly configuration with the streams
 stopped.
 
@@ -130,25 +125,25 @@ release 1.0. It changes the hand-off, the notes and the tests:
   the partition. The cycle-exact sweeps of the `pam4` run and `make
   prove-eco`, which came after d8ca2dc (run r16), are part of 1.0.1 too.
 
-| target | required | freeze | release 1.0.2 (partition r12, top r25) | release 1.1 (r23, r25) | state |
+| target | required | freeze | release 1.0.2 (partition r12, top r26) | release 1.1 (r23, r25) | state |
 |---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps (+56.9 register to register), top +88.7 ps, flat +56.9 ps | partition +44.1 ps (+55.4), top +92.3 ps, flat +55.4 ps | partition +34.7 ps, top +86.9 ps, flat +51.5 ps (floor +20) | met |
-| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | partition +6.4 ps, top +12.5 ps, flat +3.6 ps (all at FF) | partition +5.4 ps (floor +4.6), top +3.2 ps, flat +3.0 ps (floor +1.6) | met |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | 941 ps | partition +45.2 ps (+56.9 register to register), top +88.7 ps, flat +56.9 ps | partition +44.1 ps (+55.4), top +96.6 ps, flat +55.4 ps | partition +34.7 ps, top +86.9 ps, flat +51.5 ps (floor +20) | met |
+| hold, 8 ps uncertainty at SS, TT and FF | slack >= 0 | partition +4.6 ps, top +10.5 ps, flat +1.6 ps (all at FF) | partition +6.4 ps, top +12.0 ps, flat +3.3 ps (all at FF) | partition +5.4 ps (floor +4.6), top +3.2 ps, flat +3.0 ps (floor +1.6) | met |
 | cycles per worst-case codeword | <= 21.4 | 20.02 | 20.02 | 20.02 | met |
 | die area, the outline at the freeze | <= 13,364.2 and 69,836.6 um2 | 13,364.1 and 69,836.6 um2 | the same | the same, kept by the frozen check | met |
 | partition utilization | 50% | 49.9% | 50.3% | 48.7% | met (48 to 52%) |
 | channels between partitions | <= 10 um | 4.32 um | 4.32 um | unchanged (the same floorplan) | met |
 | SLVT share of cells | <= 25% | partition 6.8%, top 0% | partition 6.7%, top 0% | partition 8.5%, top not measured | met |
 | receive and transmit register stages | 2 and 4 | 2 and 4 on all 800 bits | the same | not checked | met |
-| static IR drop on the injection window | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.05% (r19) | partition 1.44% (r19), top 1.07% | partition 0.99%, top 0.92% | met |
-| power at TT on the injection window | reported | partition 52.55 mW, all 232.29 mW (r19) | partition 52.73 mW (r19), all 232.97 mW, spine 22.07 mW | partition 37.26 mW (goal 47.45), all 168.63 mW (goal 209.70), spine 19.61 mW (goal 19.89) | measured |
+| static IR drop on the injection window | 1.5% in the partition, 1.5% in the top | partition 1.44%, top 1.05% (r19) | partition 1.44% (r19), top 1.19% | partition 0.99%, top 0.92% | met |
+| power at TT on the injection window | reported | partition 52.55 mW, all 232.29 mW (r19) | partition 52.73 mW (r19), all 232.53 mW, spine 21.63 mW | partition 37.26 mW (goal 47.45), all 168.63 mW (goal 209.70), spine 19.61 mW (goal 19.89) | measured |
 | instances touched by the ECO | < 5% of 35,040 | | 507 added, none removed, resized or moved (1.45%) | not an ECO | met |
 | outline, pins, pin order, macro placement kept by the ECO | unchanged | | partition: 0 changes, the abstract equal; top: ports, pins, pin order and outline equal the freeze's (frozen check) | ports, pins, pin order and outline equal release 1.0.1's at both levels (frozen check) | met |
 | scan shift through every chain | pass | 4 partition chains, 20 top chains | the same, 9 flops more in each partition and 106 on the `hclk` chain (107) | 4 partition chains, 20 top chains | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15, r18) | partition 28/30 and 19/20, top 27/30 and 17/20 (r25), 5 of 5 PAM4 faults | partition 29/30 and 18/20, top 28/30 and 17/20, 5 of 5 PAM4 faults (r23, r25) | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | partition 28/30 and 20/20, top 27/30 and 17/20 (r15, r18) | partition 28/30 and 19/20, top 27/30 and 17/20 (r26), 5 of 5 PAM4 faults | partition 29/30 and 18/20, top 28/30 and 17/20, 5 of 5 PAM4 faults (r23, r25) | met |
 | RTL line and branch coverage | 90% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | partition 100% and 99.5%, top 98.8% and 98.9% | met |
 | DRC, LVS, equivalence, gate-level simulation | pass | pass at both levels | pass at both levels | pass at both levels | met |
-| cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791 and 10,467; routed 35,547, 16,799 and 158,987 | synthesis 31,792 and 10,467; routed 33,997, 16,069 and 152,057 | above the estimate |
+| cells against the requirements' estimate | about 25,000 a partition, 12,000 in the spine, 110,000 in all | synthesis 31,341, 10,323 and 135,687; routed 35,040, 16,693 and 156,853 | synthesis 31,791 and 10,467; routed 35,547, 17,776 and 159,964 | synthesis 31,792 and 10,467; routed 33,997, 16,069 and 152,057 | above the estimate |
 
 The partition is above the estimate because it holds 7,507 flops against
 the plan's 5,700: the placement ring keeps a 544-bit map in each of its four
@@ -158,7 +153,7 @@ routing (*Floorplan and clocking*, section *Partition outline*). The spine
 grows from synthesis to routing by its trees, hold buffers and repair.
 
 The thinnest margins are FF hold inside the partition (+6.4 ps alone,
-+3.6 ps flat, run r25) and the partition's IR drop of 1.44% against 1.5%,
++3.3 ps flat, run r26) and the partition's IR drop of 1.44% against 1.5%,
 which the macros' own pins set. The SRAM macros have a typical-only Liberty view, so
 timing, power and IR drop through them are estimates. The DRC deck reads a
 sample of windows (36 of 150 in the partition, 144 of 720 at the top). Two
