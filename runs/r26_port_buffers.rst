@@ -73,7 +73,7 @@ The first full build also left the input buffers' supply pins open (sign-off
 The run
 =======
 
-The top was rebuilt from synthesis in the working tree at commit e71dd50,
+The top was rebuilt from synthesis in the working tree, with the flow of commit e71dd50
 with 4 threads for placement and the tree and 8 for routing. Global route
 had no overflow (20.2% of the tracks) and detailed route ended with 0
 violations.
@@ -148,3 +148,36 @@ of 5). Release 1.1's top has the freeze's placement, and its port buffers
 still stand up to 35 um (``ahb_hrdata``) and 78 um (``tx_out_data``) from
 their pins. Its views passed in run r25 with the ``tx_out`` allowance, and
 it was not rebuilt here.
+
+The release run
+===============
+
+``make signoff`` then ran on a clean clone of commit 29eac8d, which holds the
+top's figures above in ``runs/signoff.csv``, from 21:50 to 00:35 (2 h 45
+min), with the same thread counts. The clone stood beside the locked files,
+so every configuration compared the lock, and every figure lay within 2% of
+the recorded ones::
+
+    SIGNOFF PASS ceg_stream: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ceg_stream_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS pemba_ceg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pemba_ceg_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    views: PASS, both levels' views agree with their timing at SS, TT and FF
+    handoff-again: PASS, the checksums of both hand-offs are equal
+    bridge_guard: PASS, fabric_reset, both_resets and core_reset fail on the spine without the mend
+    eco_touched: PASS, 507 touched, 1.45%
+
+The views check passed on both hand-offs, the release's with the 2 ps bound
+on every group and the freeze's with the 4 ps allowance on ``tx_out``. Scan
+shift, flat timing (freeze +56.9 ps and FF hold +1.6 ps, release +55.4 ps
+and +3.3 ps), the targets (5 of 5 on each), the four-state check and
+``pam4-ports`` passed too. The release top's database equals the working
+tree's, and so do the release hand-off's checksums. The freeze's hand-off
+has the checksums of release 1.0.1 (``SHA256SUMS`` of ``freeze/``
+a0d963b1f84b1dcd85c1053fcc947079a3355ec5452564baf243a616df84f66a), so the
+new hooks in the frozen top's scripts change nothing there.
+
+CI passed with an empty HOME on a clean clone of 29eac8d (24 steps).
+
+Not run here: DRC sample draws beyond sign-off's own, and release 1.1, whose
+levels were not rebuilt.

@@ -37,4 +37,5 @@ r25    all four       make signoff     +44.1    0       +4.6 FF   0           0 
 r25    pemba_ceg_eco  sign-off (PASS)  +92.3    0       +12.5 FF  0           0      new top, 232.97 mW, views check missed
 r25    pemba_ceg_lp   sign-off (PASS)  +86.9    0       +3.2 FF   0           0      with the mend, 168.63 mW, spine 19.61 mW
 r26    pemba_ceg_eco  sign-off (PASS)  +96.6    0       +12.0 FF  0           0      spine 17,776 cells, port buffers at pins
+r26    all four       make signoff     +44.1    0       +4.6 FF   0           0      release 1.0.2 at 29eac8d, one clean run (PASS)
 =====  =============  ===============  =======  ======  ========  ==========  =====  ==========================

@@ -31,22 +31,25 @@ ports, pins, pin order and outline. For the chip the only change at the
 pins is that `hresetn` must rise within the AHB-Lite input budget after an
 `hclk` edge (*Integration notes*, section *Resets*).
 
-Release 1.0.2's top was built again with every port buffer at its pin
-(run r26), because a hand-off view can't carry the wire between a port and a
-buffer that stands away from it: in run r25 the latest AHB-Lite output of
-the release's view at FF read 2.22 ps before its context, against the views
-check's bound of 2 ps. With the flow of commit e71dd50 the farthest port
-buffer stands 3.7 um from its pin, every view of both levels agrees with its
-context within the bound at SS, TT and FF, and the top gives SIGNOFF PASS
-(run r26, in the working tree). Its own checks passed there too: flat
-timing in all four placed contexts, scan shift through every chain and the
-targets. A `make signoff` of one clean checkout with these figures has not
-yet run, so release 1.0.2 is not signed off yet. The figures below name
-their runs.
+Release 1.0.2 is commit 29eac8d. `make signoff` on a clean clone of it
+(run r26, 2 h 45 min) rebuilt every level to GDS, freeze and release, and
+gave SIGNOFF PASS with `--release` for `ceg_stream`, `pemba_ceg`,
+`ceg_stream_eco` and `pemba_ceg_eco`, under the specification's limits,
+which carry the outlines at the freeze, with the release's `[frozen]`
+tables, the lock compared and every figure within 2% of those recorded in
+the same commit. The project's own checks passed on both: flat timing in
+all four placed contexts, scan shift through every chain, the targets
+below, the four-state check, the `cfg_valid` timing and the bridge's tests
+on the ECO RTL, the ECO's count of touched instances, the check of every
+hand-off view at SS, TT and FF, and a second hand-off with equal checksums.
+Release 1.0.2 is signed off. In the release's top every port buffer stands
+at its pin (at most 3.7 um away), because a hand-off view can't carry the
+wire between a port and a buffer that stands away from it. The figures
+below name their runs.
 
 The RTL was frozen at commit 49835fc, and the freeze (`ceg_stream`,
 `pemba_ceg`) keeps its RTL and databases: on this machine its hand-off
-has the same checksums as release 1.0.1's (run r25), so the
+has the same checksums as release 1.0.1's (run r26), so the
 freeze's figures of runs r6 and r8 and the ECO partition's of run r12
 stand. Release 1.0.1 is commit 1329a15, at which `make pemba_ceg_eco` ran
 `flow/pemba_ceg_eco/abstract.tcl`, the step that put the frozen top's
