@@ -73,7 +73,7 @@ The first full build also left the input buffers' supply pins open (sign-off
 The run
 =======
 
-The top was rebuilt from synthesis in the working tree, with the flow of commit e71dd50
+The top was rebuilt from synthesis in the working tree, with the flow of commit e71dd50,
 with 4 threads for placement and the tree and 8 for routing. Global route
 had no overflow (20.2% of the tracks) and detailed route ended with 0
 violations.
